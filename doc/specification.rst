@@ -1,0 +1,423 @@
+Capture and Trace Image Specification
+=====================================
+
+The image receives both directions of a PCIe 2.5 GT/s x4 link from the front-end
+board, stamps every symbol time against one timebase in 4 ns units, turns each
+direction's symbol stream into compressed records, merges the two record streams
+in timestamp order and writes the result through banked block-RAM staging into
+two 32-bit SDR SDRAM channels holding 128 MB. You control capture and read the
+trace back through a USB FIFO bridge. The device is an LFE5U-85F, speed grade 7,
+in the CABGA554 package.
+
+Each direction has its own chain: LVDS receive in the direction's word clock
+domain, an input FIFO into the 62.5 MHz core, the parser, the compressor and the
+record FIFO. The two chains meet at the merge, which feeds the packer, staging,
+the trace writer and the two SDRAM controllers in the 125 MHz SDRAM domain.
+
+Front-end word format
+---------------------
+
+Each direction arrives on 16 data pairs and a forwarded clock pair at 600 Mb/s,
+in 7-bit words at 85.714 MHz. Bit ``t`` (0 first in time, 0 to 6) of pair ``p``
+(0 to 15) is bit ``7*p + t`` of a 112-bit word ``W``. The word holds three
+symbol-time slots, one valid bit per slot and a status bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of W
+     - Field
+   * - ``36*s + 9*l + 7 .. 36*s + 9*l``
+     - slot ``s`` (0 to 2), lane ``l`` (0 to 3), symbol data bits 7..0
+   * - ``36*s + 9*l + 8``
+     - slot ``s``, lane ``l``, K flag
+   * - ``108 + s``
+     - slot ``s`` valid
+   * - ``111``
+     - front-end lock (1 while the front end holds symbol lock on all lanes)
+
+Slot 0 is the earliest symbol time in the word. The forwarded clock pair carries
+the 7-bit pattern ``1100011`` (bit 0 first), which the receive unit uses for word
+alignment. Symbols arrive 8b/10b decoded but still scrambled, with the link's
+lane-to-lane skew. The front end marks unused slots invalid. This interface is
+assumed: the front-end board is outside this design.
+
+Receive path
+------------
+
+Descrambling
+~~~~~~~~~~~~
+
+Each lane has its own scrambler LFSR, :math:`G(X)=X^{16}+X^5+X^4+X^3+1`, per the
+PCIe Base Specification 1.1, section 4.2.3. The LFSR is a 16-bit Galois register.
+One step outputs bit 15 and then shifts left by one, XORing ``0x0039`` into the
+result when the output bit was 1. A data symbol is descrambled by XORing data bit
+``i`` (0 first) with the output of step ``i`` of eight steps. The rules per
+symbol are:
+
+* COM resets the LFSR to ``0xFFFF`` and is not descrambled.
+* SKP does not advance the LFSR.
+* Every other symbol advances the LFSR by eight steps. K symbols are never
+  descrambled.
+* The 15 symbols that follow a COM whose next symbol is a data symbol (TS1 and
+  TS2 ordered sets) are not descrambled, but they advance the LFSR.
+
+The first 16 scrambling bytes after COM are ``FF 17 C0 14 B2 E7 02 82 72 6E 28
+A6 BE 6D BF 8D``, and the model and the RTL tests check against them.
+
+Lane deskew
+~~~~~~~~~~~
+
+Lanes are deskewed on COM. When a COM arrives on any lane, the receive unit
+records, for eight valid slots, the slot at which each lane sees its COM. If all
+four lanes see COM in that window, lane ``l`` is delayed by ``d_l = max(o) - o_l``
+valid slots, where ``o_l`` is its arrival slot. The deskew range is 0 to 7
+symbol times (28 ns), above the 20 ns of lane-to-lane skew that the PCIe Base
+Specification 1.1, section 4.3.4.5, allows at a receiver. Deskew is held
+(``deskew_locked``) while successive COM symbol times agree.
+
+Timestamps
+~~~~~~~~~~
+
+The timebase is a 48-bit counter in the core domain in 4 ns units that advances
+by 4 every core cycle. Bits 47..2 cross to each word domain as a 46-bit Gray code
+through a two-flop synchronizer. Because the word clock is faster than the core
+clock and the code changes by one bit per core cycle, every sample decodes to a
+value the timebase held.
+
+Each direction keeps a 48-bit stamp counter ``S`` in its word domain. It advances
+by one per valid slot. Let ``E = T_sync + L - S``, where ``T_sync`` is the decoded
+timebase and ``L`` the fixed latency compensation (``STAMP_LATENCY``, in units).
+Every word cycle:
+
+* if ``|E| > STAMP_RELOAD`` (256 units) the counter loads ``T_sync + L``;
+* else if ``E > STAMP_BOUND`` (2 units) it advances by one extra unit;
+* else if ``E < -STAMP_BOUND`` it advances by one unit less, never below zero.
+
+The reload is the only way the counter decreases. It happens after a word-domain
+reset and after a core reset, before any block of that direction is released.
+
+A symbol time's stamp is the value of ``S`` at the valid slot that carried its
+lane 0 symbol. Lane 0's deskew delay is therefore taken out of the stamp, so
+opposite lane skews on the two directions do not separate their stamps.
+
+Gearbox and block format
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Valid deskewed symbol times are packed five at a time into blocks. A block is
+one input FIFO entry of 228 bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``47..0``
+     - stamp of symbol time 0 (symbol time ``k`` has stamp + ``k``)
+   * - ``48 + 36*k + 9*l + 8 .. 48 + 36*k + 9*l``
+     - symbol time ``k`` (0 to 4), lane ``l``: K flag in the top bit, data below
+
+Blocks begin at the first symbol time after deskew locks. At most one block is
+written per word cycle, because a word holds at most three slots. A partial block
+left when the forwarded clock stops is not delivered. It holds at most four
+symbol times, all after the link's last complete element, and the link-down record
+marks the loss.
+
+Parser
+------
+
+The parser takes one block per core cycle and classifies each symbol time. On an
+x4 link every TLP and DLLP starts on lane 0 and ends on lane 3, so every element
+occupies whole symbol times.
+
+.. list-table:: Symbol codes
+   :header-rows: 1
+
+   * - Name
+     - Code
+   * - COM
+     - K28.5, ``BC``
+   * - STP
+     - K27.7, ``FB``
+   * - SDP
+     - K28.2, ``5C``
+   * - END
+     - K29.7, ``FD``
+   * - EDB
+     - K30.7, ``FE``
+   * - SKP
+     - K28.0, ``1C``
+   * - IDL
+     - K28.3, ``7C``
+   * - FTS
+     - K28.1, ``3C``
+   * - PAD
+     - K23.7, ``F7``
+   * - EIE
+     - K28.7, ``FC``
+
+Symbol time kinds
+~~~~~~~~~~~~~~~~~
+
+Outside a packet or ordered set, a symbol time is classified by lane 0:
+
+* STP on lane 0 starts a TLP. The TLP runs to the first symbol time whose lane 3
+  holds END or EDB.
+* SDP on lane 0 starts a DLLP of exactly two symbol times. Lane 3 of the second
+  must hold END, else the DLLP is a framing error.
+* COM on lane 0 starts an ordered set. The next symbol time decides its kind:
+  SKP makes a SKP ordered set (COM followed by one or more SKP symbol times), IDL
+  an EIOS (4 symbol times), FTS an FTS ordered set (4 symbol times), and a data
+  symbol a TS1 or TS2 (16 symbol times, told apart by symbol 6: ``4A`` TS1,
+  ``45`` TS2). Any other symbol makes an unknown ordered set of 4 symbol times.
+* EIE on lane 0 starts an EIEOS of 16 symbol times.
+* Data ``00`` on all four lanes is a logical idle symbol time.
+* Anything else is a junk symbol time, counted as a framing error.
+
+Ordered sets are taken from lane 0. The other lanes are not compared.
+
+TLP rules
+~~~~~~~~~
+
+The TLP body is the bytes between the 2-byte sequence number and the 4-byte
+LCRC. Body byte ``i`` sits at lane ``(3 + i) mod 4`` of symbol time
+``s + (3 + i) div 4``, where ``s`` is the STP symbol time. Body word ``j`` is
+``{byte 4j, byte 4j+1, byte 4j+2, byte 4j+3}`` with byte ``4j`` in bits 31..24.
+Its last byte arrives in symbol time ``s + j + 1``. A TLP of ``n`` symbol times
+has ``n - 2`` body words. The header is 4 words when bit 5 of body byte 0 (Fmt
+bit 0) is set, else 3 words. The sequence number is bits 11..0 of lanes 1 and 2
+of the STP symbol time (lane 1 in bits 11..8).
+
+A TLP ends with the following flags:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flag
+     - Set when
+   * - ``lcrc_error``
+     - the LCRC check fails (END), or the inverted LCRC check fails (EDB)
+   * - ``nullified``
+     - it ends with EDB
+   * - ``framing``
+     - a K symbol other than END or EDB on lane 3 appears inside it, it is cut
+       by link-down, or it exceeds the largest TLP
+   * - ``oversize``
+     - it reaches 1,031 symbol times without END or EDB (header 4 words, 1,024
+       payload words, ECRC), and is then closed at that length
+   * - ``truncated``
+     - the record holds fewer body words than the TLP had
+
+A TLP shorter than 5 symbol times that ends with END or EDB is closed with the
+``framing`` flag. A STP, SDP or COM on lane 0 inside a TLP closes it with the
+``framing`` flag and starts the new element.
+
+LCRC-32 and DLLP CRC-16
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+LCRC-32 covers the sequence number bytes (with their four reserved bits) and the
+body. It uses polynomial ``04C11DB7``, seed ``FFFFFFFF``, each byte taken least
+significant bit first (the reflected form), and the transmitted LCRC is the
+complemented remainder, least significant byte first in the symbol stream. This
+is the same computation as the IEEE 802.3 frame check sequence. The check is
+taken as a residue over whole symbol times: the parser starts from a state that
+becomes ``FFFFFFFF`` after the STP byte, runs through END or EDB, and compares
+the result with the constant for a good TLP ending in END, or with the one for an
+inverted LCRC ending in EDB. The DLLP CRC-16 uses polynomial ``100B``, seed
+``FFFF``, the same reflected byte order and a complemented result, over the four
+DLLP bytes, and is checked the same way from SDP through END. That the bit order
+matches the PCIe Base Specification 1.1, sections 3.5.2.1 and 3.4.1, is assumed
+and must be checked against a trace from a real link.
+
+Records
+-------
+
+The trace is a stream of 32-bit words made of variable-length records. Every
+record starts with three words:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+   * - 0
+     - 31..28
+     - type
+   * - 0
+     - 27
+     - direction (0 for A, 1 for B)
+   * - 0
+     - 26..16
+     - length in words, including these three
+   * - 0
+     - 15..0
+     - info, by type
+   * - 1
+     - 31..0
+     - timestamp bits 31..0
+   * - 2
+     - 31..16
+     - aux, by type
+   * - 2
+     - 15..0
+     - timestamp bits 47..32
+
+.. list-table:: Record types
+   :header-rows: 1
+
+   * - Type
+     - Name
+     - Length
+     - Info
+     - Aux
+     - Words 3 and up
+   * - 1
+     - TLP
+     - 3 + captured words
+     - bit 15 ``lcrc_error``, 14 ``nullified``, 13 ``framing``, 12 ``oversize``,
+       11 ``truncated``, 10..0 true body length in words
+     - bits 11..0 sequence number
+     - captured body words
+   * - 2
+     - DLLP
+     - 3 + n (n is 1 to 3)
+     - bit 15 CRC error, 1..0 n
+     - count of DLLPs covered
+     - the pattern of n DLLPs, bytes 0 to 3 with byte 0 in bits 31..24
+   * - 3
+     - ordered set
+     - 3, or 8 for TS1 and TS2
+     - bits 3..0 kind (1 TS1, 2 TS2, 3 EIOS, 4 FTS, 5 EIEOS, 6 unknown)
+     - count of ordered sets covered
+     - TS1 and TS2 only: lane 0 symbols 0 to 15 in words 3 to 6 (symbol 0 in
+       bits 31..24 of word 3), K flags of symbols 0 to 15 in bits 15..0 of word 7
+       (symbol 0 in bit 15), bits 31..16 of word 7 zero
+   * - 4
+     - idle
+     - 3
+     - bit 15 junk seen, 14..0 SKP ordered sets in the run
+     - symbol times in the run, SKP ordered sets included
+     - none
+   * - 8
+     - gap
+     - 5
+     - 0
+     - 0
+     - word 3 dropped packets, word 4 dropped symbol times
+   * - 9
+     - link down
+     - 3
+     - bit 0 PLL unlocked, 1 word clock stopped, 2 pattern mismatch, 3 word
+       domain reset, 4 front-end lock lost
+     - 0
+     - none
+   * - 10
+     - link up
+     - 3
+     - 0
+     - 0
+     - none
+   * - 12
+     - capture start
+     - 5
+     - 0
+     - 0
+     - word 3 payload truncation length in bytes, word 4 build identifier
+   * - 13
+     - capture end
+     - 5
+     - bit 0 trace full, bit 1 stopped by host
+     - 0
+     - word 3 records dropped on A, word 4 records dropped on B (packets)
+
+Type 0 marks padding after the end of the trace. Reserved bits are written as
+zero. A record's timestamp is the stamp of its first symbol time.
+
+Compression rules
+-----------------
+
+A TLP is written as one record. It keeps ``min(body words, header words +
+TRUNCATE / 4)`` body words, where ``TRUNCATE`` is the payload truncation length
+register, a multiple of 4 from 0 to 4,096 bytes. ECRC counts as payload.
+
+Runs collapse repeated elements into one record stamped at the run's first
+symbol time:
+
+* An idle run is consecutive idle and junk symbol times plus any SKP ordered sets
+  among them.
+* A DLLP run is back-to-back DLLPs (no symbol time between them). The first up to
+  three DLLPs form the pattern. A further DLLP that equals the first pattern
+  entry fixes the pattern length, and after that DLLP ``i`` of the run must equal
+  pattern entry ``i mod n``. A DLLP that does not fit the pattern closes the run
+  and starts the next one. A DLLP with a CRC error is always a run of its own.
+  DLLP ``i`` of a run has the stamp of the run plus ``2*i``.
+* An ordered-set run is back-to-back ordered sets of one kind. For TS1 and TS2,
+  the 16 lane-0 symbols must also be equal.
+
+A SKP ordered set closes every open run except an idle run, and is not recorded
+outside an idle run: it is counted in the direction's SKP counter.
+
+A run is closed when it covers ``RUN_LIMIT`` = 1,024 symbol times or more, and
+the next element starts a new run. This bounds how long an open run holds back
+the direction's watermark (4.1 us, the same as the longest TLP).
+
+Merge order and watermarks
+--------------------------
+
+Records of one direction keep their order. Across directions the merged stream is
+in non-decreasing timestamp order, and equal timestamps put A before B.
+
+Each direction publishes a watermark ``M``: it will produce no further record
+with a timestamp below ``M``. While the link is up, ``M`` is the stamp of the
+first symbol time of the oldest open record (run or TLP), or if none is open, the
+stamp of the next symbol time the compressor will see. While drops are pending
+(a gap record not yet written), ``M`` is held at the first dropped record's
+stamp. While the link is down, ``M`` is ``T - LAG``, where ``T`` is the timebase.
+The watermark register and the record FIFO's committed pointer are updated in
+the same cycle, so the merge never sees a watermark ahead of records written
+before it.
+
+The merge may emit a record of A with stamp ``a`` when ``a <= b``, where ``b`` is
+B's head stamp or, if B's record FIFO is empty, B's watermark. It may emit a
+record of B with stamp ``b`` when ``b < a`` under the same convention. In one
+cycle it emits at most one record per direction. After the first record of a
+cycle, the record of the other direction may follow in the same cycle if it is
+also in order against the next record or watermark of the first record's
+direction.
+
+Drops and gap records
+---------------------
+
+Records are dropped whole at one point per direction, the input of its record
+FIFO. A record is admitted at its first symbol time only if the FIFO has room for
+its largest size (for a TLP, 3 + header words + ``TRUNCATE``/4 + 1 words, at most
+1,031) plus the reserve. A dropped record adds its packets (1 per TLP, ``count``
+per DLLP run, 0 otherwise) and its symbol times to the direction's pending drop
+counts. When the next record is admitted, one gap record with the exact pending
+counts is written ahead of it and the counts are cleared.
+When the capture window ends (the direction's watermark reaches ``T1``), pending
+counts are written at once as a gap record, from the reserve.
+
+Each record FIFO keeps a reserve for one gap record, one link-down record and
+one link-up record, so none of these is ever dropped. A link-down or link-up
+event is held with its stamp by the link sequencer until it is written.
+
+The trace space account is kept at the packer input, in words written to the
+trace. Admission stops on both directions when the account reaches the trace size
+less ``FINAL_RESERVE``: the full capacity of both record FIFOs (data and header
+words), the merge and packer pipeline, one gap record per direction and the
+capture end record. Records already queued are then written, every later record
+is counted as dropped, and the trace ends with the gap records for those drops
+and the capture end record. The written length equals the account. Reaching the
+limit stops the capture as a host stop would, with ``T1`` the timebase at that
+moment, and the capture end record has its trace full bit set.
+
+Host view
+---------
+
+The register map, the host command protocol and the ports are in the interface
+document. The capture window is set by the start and stop commands: a record is
+admitted only if its stamp lies in ``[T0, T1)``, where ``T0`` is the timebase at
+start and ``T1`` at stop. The capture start record carries ``T0`` and the capture
+end record ``T1``.

@@ -1,0 +1,233 @@
+Unit Ports
+==========
+
+The units below are joined in ``rtl/top/analyzer_top.sv``. Buses of several
+lanes are packed arrays, element 0 first in time. Every unit takes an active-low
+reset, asserted asynchronously and released on its own clock.
+
+Receive direction
+-----------------
+
+``rx_direction`` holds the direction's PLL, edge clock, divider, the 17
+``IDDR71B`` deserializers, word alignment, descrambling, lane deskew, the stamp
+counter, the gearbox and the input FIFO. Its core-side ports are in the core
+clock domain.
+
+.. code-block:: systemverilog
+
+   module rx_direction (
+     input  logic         clk_p,              // forwarded clock pair
+     input  logic [15:0]  data_p,             // data pairs
+     input  logic         core_clk,
+     input  logic         core_rst_n,
+     input  logic [45:0]  timebase_gray,      // Gray code of timebase[47:2], core domain
+     input  logic         word_reset_request, // core-domain flop, holds word domain and input FIFO in reset
+     input  logic         block_read,         // parser takes a block
+     output logic         block_valid,        // registered FIFO output valid, one cycle after block_read
+     output logic [227:0] block_data,
+     output logic         block_available,    // input FIFO not empty
+     output logic         pll_locked,         // synchronized to core
+     output logic         clock_active,       // word clock toggled within the last 256 core cycles
+     output logic         pattern_mismatch,   // clock pair pattern wrong for 8 words running
+     output logic         frontend_lock,      // status bit of the word, synchronized
+     output logic         aligned,            // word alignment and deskew locked, synchronized
+     output logic         fifo_overflow       // pulse in core domain, block lost on a full FIFO
+   );
+
+``timebase`` counts the 48-bit time in 4 ns units in the core domain and drives
+``timebase_gray``. ``link_sequencer`` runs per direction in the core domain.
+
+.. code-block:: systemverilog
+
+   module link_sequencer (
+     input  logic        clk, rst_n,
+     input  logic        pll_locked, clock_active, pattern_mismatch, frontend_lock, aligned,
+     input  logic [47:0] timebase,
+     output logic [47:0] lagged_timebase,    // timebase - LAG
+     output logic        word_reset_request, // to rx_direction
+     output logic        parser_flush,       // one-cycle pulse, close what is open
+     output logic        link_up,            // blocks are flowing
+     output logic        event_valid,        // link-down or link-up record wanted
+     output logic        event_is_up,
+     output logic [4:0]  event_cause,        // link-down info bits
+     output logic [47:0] event_stamp,
+     input  logic        event_done          // compressor wrote the record
+   );
+
+Parser
+------
+
+``parser`` takes one block per core cycle. Outputs are registered and appear a
+fixed number of cycles after the block, all fields of one block together.
+
+.. code-block:: systemverilog
+
+   module parser (
+     input  logic              clk, rst_n,
+     input  logic              in_valid,
+     input  logic [227:0]      in_block,
+     input  logic              flush,             // close a TLP in progress (framing), no block this cycle
+     output logic              out_valid,         // a block's worth of results
+     output logic              out_flush,         // flush reached the output, after any open TLP end
+     output logic [47:0]       out_stamp,         // stamp of symbol time 0
+     output logic [4:0][2:0]   out_kind,          // ST_IDLE, ST_SKP, ST_OS, ST_TLP, ST_DLLP, ST_JUNK
+     output logic [4:0]        out_first,         // first symbol time of an element (every idle or junk one too)
+     output logic [4:0]        out_last,          // last symbol time of an element
+     output logic [4:0]        out_body_valid,    // a TLP body word completes in this symbol time
+     output logic [4:0][31:0]  out_body_word,
+     output logic              out_tlp_end,       // at most one TLP end per block
+     output logic [2:0]        out_tlp_end_index, // its symbol time, 0 to 4 (0 for a flush)
+     output logic [4:0]        out_tlp_flags,     // lcrc_error, nullified, framing, oversize, 0
+     output logic [10:0]       out_tlp_body_words,// true body length in words
+     output logic [11:0]       out_tlp_sequence,
+     output logic [4:0][31:0]  out_dllp_word,     // DLLP bytes 0 to 3, valid at a DLLP's last symbol time
+     output logic [4:0]        out_dllp_crc_ok,
+     output logic [4:0][3:0]   out_os_kind,       // valid at an ordered set's last symbol time
+     output logic [127:0]      out_os_symbols,    // lane 0 symbols 0 to 15 of the TS1 or TS2 ending in this block
+     output logic [15:0]       out_os_kflags
+   );
+
+Compressor
+----------
+
+``compressor`` turns the parser's output into records and writes them into the
+record FIFO. Header words 0 to 2 of a record go to the header queue and the
+remaining words to the data queue, so that fields known only at END never need a
+write behind the write pointer.
+
+.. code-block:: systemverilog
+
+   module compressor #(parameter logic DIRECTION = 1'b0) (
+     input  logic              clk, rst_n,
+     // parser outputs, as above, prefixed parse_
+     ...
+     input  logic [10:0]       truncate_words,     // TRUNCATE / 4
+     input  logic              capture_open,       // admission allowed (start seen, space not exhausted)
+     input  logic [47:0]       window_start,       // T0
+     input  logic              window_end_valid,   // stop seen
+     input  logic [47:0]       window_end,         // T1
+     input  logic              link_up,
+     input  logic [47:0]       lagged_timebase,
+     input  logic              event_valid, event_is_up,
+     input  logic [4:0]        event_cause,
+     input  logic [47:0]       event_stamp,
+     output logic              event_done,
+     // record FIFO write side
+     output logic [1:0]        header_write,       // up to two records committed per cycle, [0] first
+     output logic [1:0][95:0]  header_words,       // {word 2, word 1, word 0}
+     output logic [4:0]        data_count,         // data words written this cycle, 0 to 16
+     output logic [15:0][31:0] data_words,         // [0] first
+     output logic [47:0]       watermark,          // registered with the commit
+     input  logic [13:0]       data_free,
+     input  logic [10:0]       header_free,
+     output logic              idle,               // nothing open, nothing pending
+     // statistics
+     output logic [11:0]       count_increments,   // one bit per counter of the interface document, offsets 0 to B, except 8 and 9
+     output logic [15:0]       dropped_packets_add,
+     output logic [15:0]       dropped_symbols_add,
+     output logic              error_valid,
+     output logic [7:0]        error_code,
+     output logic [47:0]       error_stamp
+   );
+
+Record FIFO, merge and packer
+-----------------------------
+
+``record_fifo`` has one header queue (1,024 entries of 96 bits in two banks) and
+one data queue (8,192 words in 16 banks) per direction. The merge reads both
+record FIFOs, the packer writes 16-word rows into staging, and
+``capture_control`` keeps the capture window, the trace space account and the
+start and end records.
+
+.. code-block:: systemverilog
+
+   module staging_write_port (            // part of staging, core side
+     input  logic         row_write,
+     input  logic [511:0] row_data,         // 16 words, word 0 in bits 31..0
+     output logic         row_ready         // at least one free row
+   );
+
+Staging, trace writer and SDRAM
+-------------------------------
+
+``staging`` has 16 banks of 3,072 rows of 36 bits (6 block RAMs each). Words 0
+to 7 of a row go to SDRAM channel 0 and words 8 to 15 to channel 1, so each
+channel holds 8-word blocks of the trace in turn. Trace word ``w`` is at channel
+``(w / 8) mod 2``, channel word address ``(w / 16) * 8 + w mod 8``.
+
+.. code-block:: systemverilog
+
+   module memory_subsystem (
+     input  logic         core_clk, core_rst_n,
+     input  logic         sdram_clk, sdram_rst_n, // 125 MHz and its reset
+     input  logic         sdram_clk_shifted,      // phase-shifted 125 MHz for the clock pins
+     input  logic         row_write,
+     input  logic [511:0] row_data,
+     output logic         row_ready,
+     input  logic         flush_request,          // core: all rows written, drain to SDRAM
+     output logic         flush_done,             // core: every written row is in SDRAM
+     output logic         sdram_ready,            // core: initialization done
+     output logic         trace_invalid,          // core: SDRAM reset since the last capture
+     input  logic         capture_start,          // core: pulse, staging and SDRAM pointers to zero
+     // readback, USB domain
+     input  logic         usb_clk, usb_rst_n,
+     input  logic         read_request,
+     input  logic [24:0]  read_first_word,
+     input  logic [25:0]  read_word_count,
+     output logic         read_accepted,
+     output logic         read_data_valid,
+     output logic [31:0]  read_data,
+     input  logic         read_data_taken,
+     input  logic         read_abort,             // USB reset: empty the readback FIFO
+     output logic         read_abort_done,
+     // SDRAM pins, two channels
+     ...
+   );
+
+Host side
+---------
+
+``host_interface`` runs the bridge, the command parser and the readback stream in
+the USB domain and crosses register accesses to the core by handshake.
+``registers`` sits in the core and holds the register map of the interface
+document.
+
+.. code-block:: systemverilog
+
+   module register_bus (                  // core side of the crossing
+     output logic        reg_valid,        // one-cycle request
+     output logic        reg_write,
+     output logic [7:0]  reg_address,
+     output logic [31:0] reg_write_data,
+     input  logic        reg_done,         // any later cycle
+     input  logic [31:0] reg_read_data,
+     input  logic [7:0]  reg_status
+   );
+
+Model and testbench files
+-------------------------
+
+The reference model and the testbenches exchange plain text files. Numbers are
+hexadecimal without a prefix. Lines starting with ``#`` are comments.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - One line per
+     - Line format
+   * - wire stream
+     - symbol time as sent on the link, scrambled and with lane skew
+     - ``l0 l1 l2 l3``, each 3 digits (K flag in bit 8), or ``down N`` for a
+       clock stop of N symbol times, or ``up``
+   * - logical stream
+     - symbol time as the parser must see it
+     - ``l0 l1 l2 l3``, same coding, and the same ``down N`` and ``up`` lines
+   * - block file
+     - block as written into the input FIFO, or link event
+     - ``B stamp st0 st1 st2 st3 st4`` (stamp 12 digits, each symbol time 9
+       digits, lane 0 in the low 9 bits), ``D stamp cause`` for a link-down
+       record (flush first), ``U stamp`` for a link-up record
+   * - record file
+     - record
+     - its words, 8 digits each, separated by spaces

@@ -1,0 +1,65 @@
+// Analyzer constants
+package analyzer_pkg;
+
+  // Record types
+  localparam logic [3:0] REC_PAD        = 4'd0;
+  localparam logic [3:0] REC_TLP        = 4'd1;
+  localparam logic [3:0] REC_DLLP       = 4'd2;
+  localparam logic [3:0] REC_OS         = 4'd3;
+  localparam logic [3:0] REC_IDLE       = 4'd4;
+  localparam logic [3:0] REC_GAP        = 4'd8;
+  localparam logic [3:0] REC_LINK_DOWN  = 4'd9;
+  localparam logic [3:0] REC_LINK_UP    = 4'd10;
+  localparam logic [3:0] REC_START      = 4'd12;
+  localparam logic [3:0] REC_END        = 4'd13;
+
+  // Ordered set kinds
+  localparam logic [3:0] OS_TS1     = 4'd1;
+  localparam logic [3:0] OS_TS2     = 4'd2;
+  localparam logic [3:0] OS_EIOS    = 4'd3;
+  localparam logic [3:0] OS_FTS     = 4'd4;
+  localparam logic [3:0] OS_EIEOS   = 4'd5;
+  localparam logic [3:0] OS_UNKNOWN = 4'd6;
+
+  // Symbol codes
+  localparam logic [7:0] SYM_COM = 8'hBC;
+  localparam logic [7:0] SYM_STP = 8'hFB;
+  localparam logic [7:0] SYM_SDP = 8'h5C;
+  localparam logic [7:0] SYM_END = 8'hFD;
+  localparam logic [7:0] SYM_EDB = 8'hFE;
+  localparam logic [7:0] SYM_SKP = 8'h1C;
+  localparam logic [7:0] SYM_IDL = 8'h7C;
+  localparam logic [7:0] SYM_FTS = 8'h3C;
+  localparam logic [7:0] SYM_PAD = 8'hF7;
+  localparam logic [7:0] SYM_EIE = 8'hFC;
+
+  // Sizes
+  localparam int SYMBOL_TIMES_PER_BLOCK = 5;
+  localparam int BLOCK_BITS    = 48 + 36 * SYMBOL_TIMES_PER_BLOCK;
+  localparam int STAMP_BITS    = 48;
+  localparam int RUN_LIMIT     = 1024;
+  localparam int TLP_MAX_SYMBOL_TIMES = 1031;
+  localparam int TLP_MAX_BODY_WORDS   = 1029;
+  localparam int STAMP_RELOAD  = 256;
+  localparam int STAMP_BOUND   = 2;
+
+  // Record FIFO sizes, per direction
+  localparam int RECORD_DATA_WORDS  = 8192;
+  localparam int RECORD_HEADERS     = 1024;
+
+  // Staging
+  localparam int STAGING_ROWS  = 3072;
+  localparam int STAGING_BANKS = 16;
+
+  // Trace size in words
+  localparam int TRACE_WORDS   = 33554432;
+
+  // Parser symbol time kinds
+  localparam logic [2:0] ST_IDLE = 3'd0;
+  localparam logic [2:0] ST_SKP  = 3'd1;
+  localparam logic [2:0] ST_OS   = 3'd2;
+  localparam logic [2:0] ST_TLP  = 3'd3;
+  localparam logic [2:0] ST_DLLP = 3'd4;
+  localparam logic [2:0] ST_JUNK = 3'd5;
+
+endpackage
