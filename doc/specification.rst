@@ -61,6 +61,7 @@ symbol are:
   descrambled.
 * The 15 symbols that follow a COM whose next symbol is a data symbol (TS1 and
   TS2 ordered sets) are not descrambled, but they advance the LFSR.
+  A SKP among them counts as one of the 15 but does not advance the LFSR.
 
 The first 16 scrambling bytes after COM are ``FF 17 C0 14 B2 E7 02 82 72 6E 28
 A6 BE 6D BF 8D``, and the model and the RTL tests check against them.
@@ -161,16 +162,17 @@ Symbol time kinds
 
 Outside a packet or ordered set, a symbol time is classified by lane 0:
 
-* STP on lane 0 starts a TLP. The TLP runs to the first symbol time whose lane 3
-  holds END or EDB.
+* STP on lane 0 starts a TLP. The TLP runs to the first symbol time after the
+  STP symbol time whose lane 3 holds END or EDB.
 * SDP on lane 0 starts a DLLP of exactly two symbol times. Lane 3 of the second
   must hold END, else the DLLP is a framing error.
 * COM on lane 0 starts an ordered set. The next symbol time decides its kind:
-  SKP makes a SKP ordered set (COM followed by one or more SKP symbol times), IDL
-  an EIOS (4 symbol times), FTS an FTS ordered set (4 symbol times), and a data
-  symbol a TS1 or TS2 (16 symbol times, told apart by symbol 6: ``4A`` TS1,
-  ``45`` TS2). Any other symbol makes an unknown ordered set of 4 symbol times.
-* EIE on lane 0 starts an EIEOS of 16 symbol times.
+  SKP makes a SKP ordered set (COM followed by one to five SKP symbol times; a
+  sixth SKP is a junk symbol time), IDL an EIOS (4 symbol times), FTS an FTS
+  ordered set (4 symbol times), EIE an EIEOS (COM, 14 EIE and ``D10.2``, 16
+  symbol times), and a data symbol a 16-symbol-time set: TS1 if symbol 6 is
+  ``4A``, TS2 if it is ``45``, and otherwise an unknown set of 16 symbol times.
+  Any other symbol makes an unknown ordered set of 4 symbol times.
 * Data ``00`` on all four lanes is a logical idle symbol time.
 * Anything else is a junk symbol time, counted as a framing error.
 
@@ -200,17 +202,26 @@ A TLP ends with the following flags:
    * - ``nullified``
      - it ends with EDB
    * - ``framing``
-     - a K symbol other than END or EDB on lane 3 appears inside it, it is cut
-       by link-down, or it exceeds the largest TLP
+     - a K symbol appears inside it on any lane (other than END or EDB on lane
+       3 of its last symbol time), it is cut by link-down or by a new element,
+       it is shorter than 5 symbol times, or it exceeds the largest TLP
    * - ``oversize``
      - it reaches 1,031 symbol times without END or EDB (header 4 words, 1,024
        payload words, ECRC), and is then closed at that length
    * - ``truncated``
      - the record holds fewer body words than the TLP had
 
-A TLP shorter than 5 symbol times that ends with END or EDB is closed with the
-``framing`` flag. A STP, SDP or COM on lane 0 inside a TLP closes it with the
-``framing`` flag and starts the new element.
+A STP, SDP or COM on lane 0 inside a TLP closes it with the ``framing`` flag and
+starts the new element. The true body length of every TLP is its symbol times
+less 2 (at least 0), for a cut or oversize TLP too. The last complete word of a
+cut TLP is taken as its LCRC and is not kept. ``lcrc_error`` is evaluated only
+for a TLP that ends in END or EDB.
+
+A DLLP always covers two symbol times. If END is missing or a K symbol appears
+in its byte lanes, it is recorded with its CRC error bit set, as a run of its
+own. At a flush (link-down), a partial DLLP or ordered set becomes junk symbol
+times of an idle run, an open SKP ordered set is complete, and a TLP in
+progress closes with ``framing``.
 
 LCRC-32 and DLLP CRC-16
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -287,10 +298,10 @@ record starts with three words:
      - the pattern of n DLLPs, bytes 0 to 3 with byte 0 in bits 31..24
    * - 3
      - ordered set
-     - 3, or 8 for TS1 and TS2
+     - 3, or 8 for 16-symbol-time sets other than EIEOS
      - bits 3..0 kind (1 TS1, 2 TS2, 3 EIOS, 4 FTS, 5 EIEOS, 6 unknown)
      - count of ordered sets covered
-     - TS1 and TS2 only: lane 0 symbols 0 to 15 in words 3 to 6 (symbol 0 in
+     - 8-word records only: lane 0 symbols 0 to 15 in words 3 to 6 (symbol 0 in
        bits 31..24 of word 3), K flags of symbols 0 to 15 in bits 15..0 of word 7
        (symbol 0 in bit 15), bits 31..16 of word 7 zero
    * - 4
@@ -352,8 +363,8 @@ symbol time:
   pattern entry ``i mod n``. A DLLP that does not fit the pattern closes the run
   and starts the next one. A DLLP with a CRC error is always a run of its own.
   DLLP ``i`` of a run has the stamp of the run plus ``2*i``.
-* An ordered-set run is back-to-back ordered sets of one kind. For TS1 and TS2,
-  the 16 lane-0 symbols must also be equal.
+* An ordered-set run is back-to-back ordered sets of one kind and length. For
+  sets recorded in 8 words, the 16 lane-0 symbols must also be equal.
 
 A SKP ordered set closes every open run except an idle run, and is not recorded
 outside an idle run: it is counted in the direction's SKP counter.
@@ -390,9 +401,13 @@ Drops and gap records
 ---------------------
 
 Records are dropped whole at one point per direction, the input of its record
-FIFO. A record is admitted at its first symbol time only if the FIFO has room for
+FIFO. A dropped record counts these symbol times: a TLP its true body length plus 2,
+a DLLP run 2 per DLLP, an ordered-set run 16 per set for EIEOS and 8-word
+records and 4 otherwise, and an idle run its aux field.
+
+A record is admitted at its first symbol time only if the FIFO has room for
 its largest size (for a TLP, 3 + header words + ``TRUNCATE``/4 + 1 words, at most
-1,031) plus the reserve. A dropped record adds its packets (1 per TLP, ``count``
+1,032) plus the reserve. A dropped record adds its packets (1 per TLP, ``count``
 per DLLP run, 0 otherwise) and its symbol times to the direction's pending drop
 counts. When the next record is admitted, one gap record with the exact pending
 counts is written ahead of it and the counts are cleared.
@@ -419,5 +434,7 @@ Host view
 The register map, the host command protocol and the ports are in the interface
 document. The capture window is set by the start and stop commands: a record is
 admitted only if its stamp lies in ``[T0, T1)``, where ``T0`` is the timebase at
-start and ``T1`` at stop. The capture start record carries ``T0`` and the capture
+start and ``T1`` at stop. A record is admitted by its stamp alone, so a record
+stamped before ``T1`` is written whole even if it runs past ``T1``, and a run or
+TLP that started before ``T0`` is not written. Link records obey the window too. The capture start record carries ``T0`` and the capture
 end record ``T1``.
