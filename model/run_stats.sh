@@ -1,0 +1,17 @@
+#!/bin/sh
+# Model statistics for the required mixes
+set -e
+
+here=$(cd "$(dirname "$0")" && pwd)
+build=${BUILD:-$here/../build/model}
+symbol_times=${SYMBOL_TIMES:-1000000}
+
+# Build the tools
+make -C "$here" --no-print-directory BUILD="$build"
+
+# Run the mixes
+echo "run_stats: $symbol_times symbol times per direction per mix" >&2
+"$build/bin/stats" --symbol-times "$symbol_times" \
+  --mix b2b_min_tlp --mix typical --mix dllp_flood --mix idle --mix mw256_65 \
+  --output "$build/stats.rst" > /dev/null
+echo "run_stats: wrote $build/stats.rst" >&2

@@ -1,0 +1,569 @@
+// Stimulus generator
+#include "traffic.h"
+
+#include <algorithm>
+#include <cmath>
+#include <functional>
+
+#include "coding.h"
+
+namespace analyzer {
+
+namespace {
+
+class Random {
+ public:
+  explicit Random(uint64_t seed) : state_(seed) {}
+  uint64_t next() {
+    uint64_t z = (state_ += 0x9E3779B97F4A7C15ull);
+    z = (z ^ (z >> 30)) * 0xBF58476D1CE4E5B9ull;
+    z = (z ^ (z >> 27)) * 0x94D049BB133111EBull;
+    return z ^ (z >> 31);
+  }
+  uint32_t below(uint32_t limit) { return uint32_t(next() % limit); }
+  uint32_t range(uint32_t low, uint32_t high) { return low + below(high - low + 1); }
+  bool chance(uint32_t percent) { return below(100) < percent; }
+  uint8_t byte() { return uint8_t(next()); }
+
+ private:
+  uint64_t state_;
+};
+
+enum class Ending { GOOD, BAD_LCRC, NULLIFIED, NO_END, K_INSIDE, SHORT };
+
+struct Tlp {
+  uint8_t fmt_type = 0x00;
+  uint32_t payload_words = 0;
+  bool ecrc = false;
+  Ending ending = Ending::GOOD;
+};
+
+// TLP formats, Fmt in bits 6..5 and Type in 4..0
+constexpr uint8_t MRD32 = 0x00, MRD64 = 0x20, MWR32 = 0x40, MWR64 = 0x60;
+constexpr uint8_t CPL = 0x0A, CPLD = 0x4A, CFGRD0 = 0x04, CFGWR0 = 0x44;
+
+// DLLP types
+constexpr uint8_t DLLP_ACK = 0x00, DLLP_NAK = 0x10;
+constexpr uint8_t INITFC1_P = 0x40, INITFC1_NP = 0x50, INITFC1_CPL = 0x60;
+constexpr uint8_t INITFC2_P = 0xC0, INITFC2_NP = 0xD0, INITFC2_CPL = 0xE0;
+constexpr uint8_t UPDATEFC_P = 0x80, UPDATEFC_NP = 0x90, UPDATEFC_CPL = 0xA0;
+
+uint32_t ack_word(uint8_t type, uint32_t sequence) { return uint32_t(type) << 24 | (sequence & 0xFFF); }
+
+uint32_t fc_word(uint8_t type, uint32_t header_credits, uint32_t data_credits) {
+  return uint32_t(type) << 24 | (header_credits & 0xFF) << 14 | (data_credits & 0xFFF);
+}
+
+class Traffic {
+ public:
+  Traffic(uint64_t seed, GeneratedDirection& out) : random(seed), out_(out) { schedule_skp(); }
+
+  Random random;
+  uint64_t time = 0;
+  uint64_t busy = 0;
+  uint32_t sequence = 0;
+  uint32_t ack_sequence = 0;
+
+  // Emit one symbol time on all lanes
+  void symbol_time(const SymbolTime& symbols) {
+    StreamLine line;
+    line.symbols = symbols;
+    out_.logical.push_back(line);
+    ++time;
+    ++since_skp_;
+  }
+
+  void symbols(const std::vector<uint16_t>& sequence_of_symbols) {
+    for (size_t i = 0; i < sequence_of_symbols.size(); i += 4)
+      symbol_time({sequence_of_symbols[i], sequence_of_symbols[i + 1], sequence_of_symbols[i + 2],
+                   sequence_of_symbols[i + 3]});
+  }
+
+  void idle(uint64_t count) {
+    for (uint64_t i = 0; i < count; ++i) {
+      maybe_skp();
+      symbol_time({0, 0, 0, 0});
+      ++out_.idle_symbol_times;
+    }
+  }
+
+  // Pad with idle until busy symbol times are at most the given share
+  void fill_to_load(double load) {
+    const double wanted = std::ceil(double(busy) / load - double(time - traffic_time_origin_));
+    if (wanted > 0) idle(uint64_t(wanted));
+  }
+
+  void maybe_skp() {
+    if (since_skp_ >= skp_due_) skp();
+  }
+
+  void skp() {
+    symbol_time({SYM_COM, SYM_COM, SYM_COM, SYM_COM});
+    for (int i = 0; i < 3; ++i) symbol_time({SYM_SKP, SYM_SKP, SYM_SKP, SYM_SKP});
+    ++out_.skp_sets;
+    schedule_skp();
+  }
+
+  void tlp(const Tlp& spec) {
+    std::vector<uint8_t> body = header(spec);
+    for (uint32_t i = 0; i < spec.payload_words * 4; ++i) body.push_back(random.byte());
+    if (spec.ecrc) {
+      const uint32_t ecrc = lcrc32(body.data(), body.size());
+      for (int i = 3; i >= 0; --i) body.push_back(uint8_t(ecrc >> (8 * i)));
+    }
+
+    // Frame with sequence number and LCRC
+    std::vector<uint8_t> bytes = {uint8_t((sequence >> 8) & 0x0F), uint8_t(sequence)};
+    sequence = (sequence + 1) & 0xFFF;
+    bytes.insert(bytes.end(), body.begin(), body.end());
+    uint32_t lcrc = lcrc32(bytes.data(), bytes.size());
+    if (spec.ending == Ending::BAD_LCRC) lcrc ^= 1u << random.below(32);
+    if (spec.ending == Ending::NULLIFIED) lcrc = ~lcrc;
+    for (int i = 0; i < 4; ++i) bytes.push_back(uint8_t(lcrc >> (8 * i)));
+
+    std::vector<uint16_t> stream = {SYM_STP};
+    for (uint8_t byte : bytes) stream.push_back(byte);
+    if (spec.ending == Ending::K_INSIDE) stream[3 + random.below(uint32_t(bytes.size()) - 5)] = SYM_PAD;
+    stream.push_back(spec.ending == Ending::NULLIFIED ? SYM_EDB : SYM_END);
+    if (spec.ending == Ending::NO_END) stream.back() = random.byte();
+    if (spec.ending == Ending::SHORT) stream = {SYM_STP, uint16_t(bytes[0]), uint16_t(bytes[1]), 0x40, 0x01, 0x02, 0x03, SYM_END};
+    symbols(stream);
+    count_busy(stream.size() / 4);
+    ++out_.tlps;
+    if (spec.ending != Ending::GOOD) ++out_.errors;
+  }
+
+  void dllp(uint32_t word, bool bad_crc = false, bool no_end = false) {
+    const uint8_t bytes[4] = {uint8_t(word >> 24), uint8_t(word >> 16), uint8_t(word >> 8), uint8_t(word)};
+    uint16_t crc = crc16(bytes, 4);
+    if (bad_crc) crc ^= uint16_t(1u << random.below(16));
+    symbols({SYM_SDP, bytes[0], bytes[1], bytes[2], bytes[3], uint16_t(crc & 0xFF), uint16_t(crc >> 8),
+             no_end ? uint16_t(random.byte()) : SYM_END});
+    count_busy(2);
+    ++out_.dllps;
+    if (bad_crc || no_end) ++out_.errors;
+  }
+
+  // Emit a run of STP-free data long enough to pass the largest TLP
+  void oversize_tlp() {
+    symbol_time({SYM_STP, 0x00, uint16_t(sequence & 0xFF), 0x60});
+    sequence = (sequence + 1) & 0xFFF;
+    const uint32_t length = TLP_MAX_SYMBOL_TIMES + random.range(0, 40);
+    for (uint32_t i = 1; i < length; ++i) symbol_time({random.byte(), random.byte(), random.byte(), random.byte()});
+    count_busy(length);
+    ++out_.tlps;
+    ++out_.errors;
+  }
+
+  void junk() {
+    symbol_time({SYM_PAD, SYM_PAD, SYM_PAD, SYM_PAD});
+    count_busy(1);
+    ++out_.errors;
+  }
+
+  void training_set(int kind) {
+    for (int s = 0; s < 16; ++s) {
+      SymbolTime line;
+      for (int l = 0; l < 4; ++l) {
+        static const uint16_t fixed[6] = {SYM_COM, 0x01, 0x00, 0x40, 0x02, 0x00};
+        uint16_t symbol = s < 6 ? fixed[s] : (kind == OS_TS1 ? 0x4A : 0x45);
+        if (s == 2) symbol = uint16_t(l);
+        line[size_t(l)] = symbol;
+      }
+      symbol_time(line);
+    }
+    count_busy(16);
+    ++out_.ordered_sets;
+  }
+
+  void short_set(uint16_t second) {
+    symbol_time({SYM_COM, SYM_COM, SYM_COM, SYM_COM});
+    for (int i = 0; i < 3; ++i) symbol_time({second, second, second, second});
+    count_busy(4);
+    ++out_.ordered_sets;
+  }
+
+  void eieos() {
+    for (int i = 0; i < 15; ++i) symbol_time({SYM_EIE, SYM_EIE, SYM_EIE, SYM_EIE});
+    symbol_time({0x4A, 0x4A, 0x4A, 0x4A});
+    count_busy(16);
+    ++out_.ordered_sets;
+  }
+
+  void training() {
+    training_set(OS_TS1);
+    training_set(OS_TS1);
+    training_set(OS_TS2);
+    training_set(OS_TS2);
+    skp();
+  }
+
+  void down(uint64_t length) {
+    StreamLine line;
+    line.kind = StreamLine::DOWN;
+    line.down_length = length;
+    out_.logical.push_back(line);
+    time += length;
+  }
+
+  void up() {
+    StreamLine line;
+    line.kind = StreamLine::UP;
+    out_.logical.push_back(line);
+    since_skp_ = 0;
+  }
+
+  void start_traffic_clock() { traffic_time_origin_ = time; busy = 0; }
+
+ private:
+  std::vector<uint8_t> header(const Tlp& spec) {
+    const bool four_words = (spec.fmt_type & 0x20) != 0;
+    const uint32_t length = spec.payload_words & 0x3FF;
+    std::vector<uint8_t> bytes = {spec.fmt_type, 0x00, uint8_t((spec.ecrc ? 0x80 : 0) | (length >> 8)),
+                                  uint8_t(length)};
+    // Requester or completer ID, tag and byte enables or status
+    bytes.push_back(0x01);
+    bytes.push_back(random.byte());
+    bytes.push_back(random.byte());
+    bytes.push_back(spec.payload_words > 1 ? 0xFF : 0x0F);
+    const int address_words = four_words ? 2 : 1;
+    for (int i = 0; i < 4 * address_words; ++i) bytes.push_back(random.byte());
+    bytes.back() &= 0xFC;
+    return bytes;
+  }
+
+  void count_busy(uint64_t symbol_times) { busy += symbol_times; }
+
+  void schedule_skp() {
+    since_skp_ = 0;
+    skp_due_ = random.range(1180, 1538);
+  }
+
+  GeneratedDirection& out_;
+  uint64_t since_skp_ = 0;
+  uint64_t skp_due_ = 0;
+  uint64_t traffic_time_origin_ = 0;
+};
+
+using Step = std::function<void(Traffic&)>;
+
+Tlp random_tlp(Random& random, uint8_t fmt_type, uint32_t low_words, uint32_t high_words) {
+  Tlp spec;
+  spec.fmt_type = fmt_type;
+  if (fmt_type & 0x40) spec.payload_words = random.range(low_words, high_words);
+  return spec;
+}
+
+void dllp_group(Traffic& t) {
+  Random& r = t.random;
+  const uint32_t pick = r.below(100);
+  if (pick < 25) {
+    const uint32_t word = ack_word(DLLP_ACK, r.below(4096));
+    for (uint32_t i = r.range(2, 40); i > 0; --i) t.dllp(word);
+  } else if (pick < 45) {
+    for (uint32_t i = r.range(2, 10); i > 0; --i) t.dllp(ack_word(DLLP_ACK, t.ack_sequence++));
+  } else if (pick < 65) {
+    const uint32_t words[3] = {fc_word(UPDATEFC_P, r.below(256), r.below(4096)),
+                               fc_word(UPDATEFC_NP, r.below(256), 0), fc_word(UPDATEFC_CPL, 0, 0)};
+    const uint32_t size = r.range(1, 3);
+    for (uint32_t i = r.range(1, 8) * size; i > 0; --i) t.dllp(words[i % size]);
+  } else if (pick < 90) {
+    for (uint32_t i = r.range(1, 6); i > 0; --i) {
+      t.dllp(fc_word(INITFC1_P, 32, 256));
+      t.dllp(fc_word(INITFC1_NP, 32, 0));
+      t.dllp(fc_word(INITFC1_CPL, 0, 0));
+    }
+    for (uint32_t i = r.range(1, 6); i > 0; --i) {
+      t.dllp(fc_word(INITFC2_P, 32, 256));
+      t.dllp(fc_word(INITFC2_NP, 32, 0));
+      t.dllp(fc_word(INITFC2_CPL, 0, 0));
+    }
+  } else {
+    t.dllp(ack_word(DLLP_NAK, r.below(4096)));
+  }
+}
+
+void acknowledge(Traffic& t) {
+  Random& r = t.random;
+  if (r.chance(70)) {
+    const uint32_t word = ack_word(DLLP_ACK, t.ack_sequence);
+    t.ack_sequence = (t.ack_sequence + r.range(1, 4)) & 0xFFF;
+    for (uint32_t i = r.chance(20) ? 2 : 1; i > 0; --i) t.dllp(word);
+  } else {
+    static const uint8_t kinds[3] = {UPDATEFC_P, UPDATEFC_NP, UPDATEFC_CPL};
+    t.dllp(fc_word(kinds[r.below(3)], r.below(256), r.below(4096)));
+  }
+}
+
+// A good TLP that starts an element, so a framing error before it is cut cleanly
+void follow_up(Traffic& t) { t.tlp(random_tlp(t.random, MRD32, 0, 0)); }
+
+void error_case(Traffic& t) {
+  Random& r = t.random;
+  Tlp spec = random_tlp(r, r.chance(50) ? MWR32 : MRD64, 1, 32);
+  switch (r.below(10)) {
+    case 0: spec.ending = Ending::BAD_LCRC; t.tlp(spec); break;
+    case 1: spec.ending = Ending::NULLIFIED; t.tlp(spec); break;
+    case 2: t.dllp(fc_word(UPDATEFC_P, r.below(256), r.below(4096)), true); break;
+    case 3: spec.ending = Ending::NO_END; t.tlp(spec); follow_up(t); break;
+    case 4: spec.ending = Ending::K_INSIDE; t.tlp(spec); break;
+    case 5: spec.ending = Ending::SHORT; t.tlp(spec); break;
+    case 6: t.dllp(ack_word(DLLP_ACK, r.below(4096)), false, true); follow_up(t); break;
+    case 7: t.junk(); break;
+    case 8: if (r.chance(20)) { t.oversize_tlp(); follow_up(t); } else { spec.ending = Ending::BAD_LCRC; t.tlp(spec); } break;
+    default: t.dllp(ack_word(DLLP_ACK, r.below(4096)), true); break;
+  }
+}
+
+Step mix_step(const std::string& mix, int direction) {
+  if (mix == "b2b_min_tlp") return [](Traffic& t) { t.tlp(random_tlp(t.random, MRD32, 0, 0)); };
+
+  if (mix == "typical" && direction == 0)
+    return [](Traffic& t) {
+      Random& r = t.random;
+      const uint32_t pick = r.below(100);
+      if (pick < 45) t.tlp(random_tlp(r, r.chance(50) ? MWR32 : MWR64, 16, 64));
+      else if (pick < 75) t.tlp(random_tlp(r, r.chance(50) ? MRD32 : MRD64, 0, 0));
+      else acknowledge(t);
+      t.fill_to_load(0.5);
+    };
+  if (mix == "typical")
+    return [](Traffic& t) {
+      Random& r = t.random;
+      const uint32_t pick = r.below(100);
+      if (pick < 50) t.tlp(random_tlp(r, CPLD, 16, 64));
+      else if (pick < 60) t.tlp(random_tlp(r, CPL, 0, 0));
+      else acknowledge(t);
+      t.fill_to_load(0.4);
+    };
+
+  if (mix == "dllp_flood") return [](Traffic& t) { dllp_group(t); };
+
+  if (mix == "idle") return [](Traffic& t) { t.idle(1); };
+
+  if (mix == "mw256_65" && direction == 0)
+    return [](Traffic& t) {
+      t.tlp(random_tlp(t.random, MWR32, 64, 64));
+      t.fill_to_load(0.65);
+    };
+  if (mix == "mw256_65")
+    return [](Traffic& t) {
+      acknowledge(t);
+      t.fill_to_load(0.02);
+    };
+
+  if (mix == "max_tlp")
+    return [direction](Traffic& t) {
+      Tlp spec = random_tlp(t.random, direction == 0 ? MWR64 : CPLD, 1024, 1024);
+      spec.ecrc = true;
+      t.tlp(spec);
+      acknowledge(t);
+    };
+
+  if (mix == "errors")
+    return [](Traffic& t) {
+      Random& r = t.random;
+      const uint32_t pick = r.below(100);
+      if (pick < 30) t.tlp(random_tlp(r, r.chance(50) ? MWR64 : MRD32, 1, 32));
+      else if (pick < 45) acknowledge(t);
+      else error_case(t);
+      t.fill_to_load(0.6);
+    };
+
+  if (mix == "short")
+    return [](Traffic& t) {
+      Random& r = t.random;
+      static const uint8_t formats[8] = {MRD32, MRD64, MWR32, MWR64, CPL, CPLD, CFGRD0, CFGWR0};
+      const uint32_t pick = r.below(100);
+      if (pick < 35) {
+        const uint8_t format = formats[r.below(8)];
+        Tlp spec = random_tlp(r, format, 1, format == CFGWR0 ? 1 : 64);
+        spec.ecrc = r.chance(20);
+        t.tlp(spec);
+      } else if (pick < 50) {
+        acknowledge(t);
+      } else if (pick < 58) {
+        dllp_group(t);
+      } else if (pick < 62) {
+        for (uint32_t i = r.range(1, 4); i > 0; --i) t.training_set(OS_TS1);
+      } else if (pick < 65) {
+        for (uint32_t i = r.range(1, 3); i > 0; --i) t.training_set(OS_TS2);
+      } else if (pick < 67) {
+        t.short_set(SYM_IDL);
+      } else if (pick < 69) {
+        t.eieos();
+      } else if (pick < 72) {
+        for (uint32_t i = r.range(1, 4); i > 0; --i) t.short_set(SYM_FTS);
+      } else if (pick < 73) {
+        t.short_set(SYM_PAD);
+      } else if (pick < 80) {
+        error_case(t);
+      } else {
+        t.idle(r.range(1, 40));
+      }
+      t.fill_to_load(0.5);
+    };
+
+  return nullptr;
+}
+
+struct Segment {
+  size_t first_line = 0;
+  size_t end_line = 0;
+  uint64_t start_time = 0;
+  uint64_t block_start_time = 0;
+  uint64_t down_length = 0;
+};
+
+void build_outputs(GeneratedDirection& out, const std::vector<Segment>& segments, const std::array<uint32_t, 4>& skew,
+                   uint64_t base) {
+  const uint32_t most = *std::max_element(skew.begin(), skew.end());
+  const uint64_t stamp_offset = base + skew[0];
+
+  for (size_t index = 0; index < segments.size(); ++index) {
+    const Segment& segment = segments[index];
+
+    // Scramble each lane, then delay it by its skew
+    const size_t length = segment.end_line - segment.first_line;
+    std::vector<std::vector<uint16_t>> lanes(4);
+    for (int l = 0; l < 4; ++l) {
+      auto& lane = lanes[size_t(l)];
+      lane.assign(skew[size_t(l)], 0x000);
+      std::vector<uint16_t> scrambled(length);
+      for (size_t i = 0; i < length; ++i) scrambled[i] = out.logical[segment.first_line + i].symbols[size_t(l)];
+      scramble_lane(scrambled);
+      lane.insert(lane.end(), scrambled.begin(), scrambled.end());
+      lane.resize(length + most, 0x000);
+    }
+    if (index > 0) {
+      StreamLine line;
+      line.kind = StreamLine::UP;
+      out.wire.push_back(line);
+    }
+    for (size_t i = 0; i < length + most; ++i) {
+      StreamLine line;
+      for (int l = 0; l < 4; ++l) line.symbols[size_t(l)] = lanes[size_t(l)][i];
+      out.wire.push_back(line);
+    }
+    if (segment.down_length) {
+      StreamLine line;
+      line.kind = StreamLine::DOWN;
+      line.down_length = segment.down_length - most;
+      out.wire.push_back(line);
+    }
+
+    // Cut whole blocks after the training prefix
+    if (index > 0) {
+      BlockLine line;
+      line.kind = BlockLine::UP;
+      line.stamp = stamp_offset + segment.block_start_time;
+      out.blocks.push_back(line);
+    }
+    const uint64_t segment_end = segment.start_time + length;
+    for (uint64_t start = segment.block_start_time; start + SYMBOL_TIMES_PER_BLOCK <= segment_end;
+         start += SYMBOL_TIMES_PER_BLOCK) {
+      BlockLine line;
+      line.stamp = stamp_offset + start;
+      for (int k = 0; k < SYMBOL_TIMES_PER_BLOCK; ++k)
+        line.symbols[k] = out.logical[segment.first_line + size_t(start - segment.start_time) + size_t(k)].symbols;
+      out.blocks.push_back(line);
+    }
+    if (segment.down_length) {
+      BlockLine line;
+      line.kind = BlockLine::DOWN;
+      line.stamp = stamp_offset + segment_end;
+      line.cause = LINK_DOWN_CAUSE;
+      out.blocks.push_back(line);
+    }
+  }
+}
+
+}  // namespace
+
+const std::vector<std::string>& mix_names() {
+  static const std::vector<std::string> names = {"b2b_min_tlp", "typical", "dllp_flood", "idle",
+                                                 "mw256_65",    "max_tlp", "errors",     "short"};
+  return names;
+}
+
+void generate(const GeneratorSettings& settings, GeneratedDirection out[2]) {
+  if (std::find(mix_names().begin(), mix_names().end(), settings.mix) == mix_names().end())
+    throw FileError("unknown mix '" + settings.mix + "'");
+  for (const auto& skew : settings.skew)
+    for (uint32_t delay : skew)
+      if (delay > 7) throw FileError("lane skew above 7 symbol times");
+
+  // Take a link-down from the mix unless it is given
+  bool down_wanted = settings.down_given && settings.down_at > 0;
+  uint64_t down_at = settings.down_at;
+  int down_direction = settings.down_direction;
+  if (!settings.down_given && settings.mix == "short") {
+    down_wanted = true;
+    down_at = settings.symbol_times / 2;
+  }
+  if (down_wanted && settings.down_length < 8) throw FileError("link-down length below 8 symbol times");
+
+  for (int direction = 0; direction < 2; ++direction) {
+    GeneratedDirection& result = out[direction];
+    result = GeneratedDirection();
+    Traffic traffic(settings.seed * 2 + uint64_t(direction) + 1, result);
+    const Step step = mix_step(settings.mix, direction);
+    const bool goes_down = down_wanted && (down_direction == 2 || down_direction == direction);
+    bool went_down = false;
+
+    std::vector<Segment> segments(1);
+    traffic.training();
+    segments.back().block_start_time = traffic.time;
+    traffic.start_traffic_clock();
+
+    while (traffic.time < settings.symbol_times) {
+      traffic.maybe_skp();
+
+      // Take the link down after an EIOS, padded to a whole block
+      if (goes_down && !went_down && traffic.time >= down_at) {
+        went_down = true;
+        traffic.short_set(SYM_IDL);
+        const uint64_t into_block = (traffic.time - segments.back().block_start_time) % SYMBOL_TIMES_PER_BLOCK;
+        if (into_block) traffic.idle(SYMBOL_TIMES_PER_BLOCK - into_block);
+        segments.back().end_line = result.logical.size();
+        segments.back().down_length = settings.down_length;
+        traffic.down(settings.down_length);
+        traffic.up();
+
+        Segment next;
+        next.first_line = result.logical.size();
+        next.start_time = traffic.time;
+        segments.push_back(next);
+        traffic.training();
+        segments.back().block_start_time = traffic.time;
+        traffic.start_traffic_clock();
+        continue;
+      }
+      step(traffic);
+    }
+
+    // End on idle at a block boundary so the last element is whole
+    traffic.idle(SYMBOL_TIMES_PER_BLOCK);
+    const uint64_t into_block = (traffic.time - segments.back().block_start_time) % SYMBOL_TIMES_PER_BLOCK;
+    if (into_block) traffic.idle(SYMBOL_TIMES_PER_BLOCK - into_block);
+    segments.back().end_line = result.logical.size();
+
+    build_outputs(result, segments, settings.skew[size_t(direction)], settings.base);
+
+    const uint64_t offset = settings.base + settings.skew[size_t(direction)][0];
+    result.notes.push_back("mix " + settings.mix + ", seed " + std::to_string(settings.seed) + ", direction " +
+                           "AB"[direction]);
+    for (const auto& segment : segments) {
+      char text[160];
+      std::snprintf(text, sizeof text,
+                    "segment from symbol time %llu: training %u symbol times, blocks from symbol time %llu, "
+                    "stamp %012llx",
+                    (unsigned long long)segment.start_time, TRAINING_SYMBOL_TIMES,
+                    (unsigned long long)segment.block_start_time,
+                    (unsigned long long)(offset + segment.block_start_time));
+      result.notes.push_back(text);
+    }
+  }
+}
+
+}  // namespace analyzer

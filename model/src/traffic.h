@@ -1,0 +1,41 @@
+// Stimulus generator
+#pragma once
+
+#include <array>
+#include <cstdint>
+#include <string>
+#include <vector>
+
+#include "textfiles.h"
+
+namespace analyzer {
+
+struct GeneratorSettings {
+  uint64_t seed = 1;
+  std::string mix = "short";
+  uint64_t symbol_times = 20000;
+  uint64_t base = 0;
+  std::array<std::array<uint32_t, 4>, 2> skew{};
+  bool down_given = false;
+  uint64_t down_at = 0;
+  uint64_t down_length = 400;
+  int down_direction = 0;  // 0 A, 1 B, 2 both
+};
+
+struct GeneratedDirection {
+  std::vector<StreamLine> logical;
+  std::vector<StreamLine> wire;
+  std::vector<BlockLine> blocks;
+  std::vector<std::string> notes;
+  uint64_t tlps = 0, dllps = 0, ordered_sets = 0, skp_sets = 0, idle_symbol_times = 0, errors = 0;
+};
+
+constexpr uint32_t TRAINING_SYMBOL_TIMES = 68;
+constexpr uint32_t LINK_DOWN_CAUSE = 0x02;
+
+const std::vector<std::string>& mix_names();
+
+// Throws FileError on bad settings
+void generate(const GeneratorSettings& settings, GeneratedDirection out[2]);
+
+}  // namespace analyzer

@@ -1,0 +1,109 @@
+#!/usr/bin/env bash
+# Reference model unit tests
+
+set -u
+export PYTHONDONTWRITEBYTECODE=1
+ROOT=$(cd "$(dirname "$0")/../.." && pwd)
+HERE=$ROOT/tests/model
+CASES=$ROOT/tests/cases/model
+BUILD=$ROOT/build/model_tests
+BIN=$BUILD/model/bin
+mkdir -p "$BUILD"
+passed=0
+failed=0
+
+pass() {
+    echo "PASS $1"
+    passed=$((passed + 1))
+}
+
+fail() {
+    echo "FAIL $1: $2"
+    failed=$((failed + 1))
+}
+
+summary() {
+    echo "$passed passed, $failed failed"
+    [ "$failed" -eq 0 ]
+    exit $?
+}
+
+# Build the model tools
+echo "building model tools in $BUILD/model"
+if make -C "$ROOT/model" BUILD="$BUILD/model" -j4 > "$BUILD/build.log" 2>&1 \
+    && [ -x "$BIN/model" ] && [ -x "$BIN/gen" ] && [ -x "$BIN/check" ]; then
+    pass build
+else
+    fail build "see $BUILD/build.log"
+    summary
+fi
+
+# Regenerate the cases and compare with the committed ones
+rm -rf "$BUILD/cases"
+if python3 "$HERE/cases.py" "$BUILD/cases" && diff -r -q "$BUILD/cases" "$CASES" > "$BUILD/cases.diff"; then
+    pass cases_current
+else
+    fail cases_current "tests/cases/model differs from cases.py output ($BUILD/cases.diff)"
+fi
+
+# Run the model on every block-file case
+mkdir -p "$BUILD/out"
+model_cases=0
+for dir in "$CASES"/*/; do
+    name=$(basename "$dir")
+    [ -f "$dir/options" ] || continue
+    model_cases=$((model_cases + 1))
+    out=$BUILD/out/$name.records
+    rm -f "$out"
+    read -r -a options < "$dir/options"
+    if ! timeout 120 "$BIN/model" "${options[@]}" "$dir/a.blocks" "$dir/b.blocks" "$out" \
+        > "$BUILD/out/$name.log" 2>&1; then
+        fail "$name" "model exit status non-zero, see $BUILD/out/$name.log"
+        continue
+    fi
+    if report=$(python3 "$HERE/compare.py" "$dir/expected.records" "$out" 2>&1); then
+        pass "$name"
+    else
+        fail "$name" "records differ"
+        echo "$report"
+    fi
+done
+[ "$model_cases" -gt 0 ] || fail model_cases "no case directories in $CASES"
+
+# Run the checker cases
+check_cases=0
+for dir in "$CASES"/*/; do
+    name=$(basename "$dir")
+    [ -f "$dir/verdict" ] || continue
+    check_cases=$((check_cases + 1))
+    verdict=$(cat "$dir/verdict")
+    timeout 60 "$BIN/check" "$dir/trace.records" "$dir/model.records" > "$BUILD/out/$name.log" 2>&1
+    status=$?
+    last=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$BUILD/out/$name.log" | tail -1)
+    failures=$(grep -c '^FAIL record' "$BUILD/out/$name.log")
+    if [ "$status" -ge 124 ] || [ -z "$last" ]; then
+        fail "$name" "checker crashed, timed out or gave no summary (status $status)"
+    elif [ "$verdict" = accept ] && [ "$status" -eq 0 ] && [ "$failures" -eq 0 ]; then
+        pass "$name"
+    elif [ "$verdict" = reject ] && [ "$status" -ne 0 ] && [ "$failures" -gt 0 ]; then
+        pass "$name"
+    else
+        fail "$name" "expected $verdict, checker status $status, '$last'"
+        grep '^FAIL record' "$BUILD/out/$name.log" | head -3 | sed 's/^/  /'
+    fi
+done
+[ "$check_cases" -gt 0 ] || fail check_cases "no checker cases in $CASES"
+
+# Descramble generated wire streams
+python3 "$HERE/scrambler.py" "$BIN" "$BUILD/scrambler" > "$BUILD/scrambler.log" 2>&1
+status=$?
+cat "$BUILD/scrambler.log"
+scrambler_passed=$(grep -c '^PASS ' "$BUILD/scrambler.log")
+scrambler_failed=$(grep -c '^FAIL ' "$BUILD/scrambler.log")
+passed=$((passed + scrambler_passed))
+failed=$((failed + scrambler_failed))
+if [ "$status" -ne 0 ] && [ "$scrambler_failed" -eq 0 ]; then
+    fail scrambler "script exit status $status without a failing test"
+fi
+
+summary
