@@ -59,8 +59,8 @@ symbol are:
 * SKP does not advance the LFSR.
 * Every other symbol advances the LFSR by eight steps. K symbols are never
   descrambled.
-* The 15 symbols that follow a COM whose next symbol is a data symbol (TS1 and
-  TS2 ordered sets) are not descrambled, but they advance the LFSR.
+* The 15 symbols that follow a COM whose next symbol is a data symbol or PAD
+  (TS1 and TS2 ordered sets) are not descrambled, but they advance the LFSR.
   A SKP among them counts as one of the 15 but does not advance the LFSR.
 
 The first 16 scrambling bytes after COM are ``FF 17 C0 14 B2 E7 02 82 72 6E 28
@@ -164,14 +164,18 @@ Outside a packet or ordered set, a symbol time is classified by lane 0:
 
 * STP on lane 0 starts a TLP. The TLP runs to the first symbol time after the
   STP symbol time whose lane 3 holds END or EDB.
-* SDP on lane 0 starts a DLLP of exactly two symbol times. Lane 3 of the second
-  must hold END, else the DLLP is a framing error.
+* SDP on lane 0 starts a DLLP of exactly two symbol times if lane 3 of the next
+  symbol time holds END. Otherwise the SDP symbol time is a junk symbol time and
+  the next symbol time is classified on its own.
 * COM on lane 0 starts an ordered set. The next symbol time decides its kind:
   SKP makes a SKP ordered set (COM followed by one to five SKP symbol times; a
   sixth SKP is a junk symbol time), IDL an EIOS (4 symbol times), FTS an FTS
   ordered set (4 symbol times), EIE an EIEOS (COM, 14 EIE and ``D10.2``, 16
-  symbol times), and a data symbol a 16-symbol-time set: TS1 if symbol 6 is
-  ``4A``, TS2 if it is ``45``, and otherwise an unknown set of 16 symbol times.
+  symbol times), and a data symbol or PAD a 16-symbol-time set: TS1 if symbol 6
+  is ``4A``, TS2 if it is ``45``, and otherwise an unknown set of 16 symbol
+  times. PAD counts here because TS1 and TS2 carry PAD link and lane numbers
+  during training. A SKP ordered set is complete at the first symbol time that
+  is not SKP, or after five SKP symbol times.
   Any other symbol makes an unknown ordered set of 4 symbol times.
 * Data ``00`` on all four lanes is a logical idle symbol time.
 * Anything else is a junk symbol time, counted as a framing error.
@@ -202,26 +206,33 @@ A TLP ends with the following flags:
    * - ``nullified``
      - it ends with EDB
    * - ``framing``
-     - a K symbol appears inside it on any lane (other than END or EDB on lane
-       3 of its last symbol time), it is cut by link-down or by a new element,
-       it is shorter than 5 symbol times, or it exceeds the largest TLP
+     - a K symbol appears inside it on any lane (other than its STP and the END
+       or EDB on lane 3 of its last symbol time), it is cut, it is shorter than
+       5 symbol times, or it is oversize
    * - ``oversize``
      - it reaches 1,031 symbol times without END or EDB (header 4 words, 1,024
        payload words, ECRC), and is then closed at that length
    * - ``truncated``
      - the record holds fewer body words than the TLP had
+   * - ``cut``
+     - a STP, SDP or COM on lane 0 or a flush (link-down) ends it before END
+       or EDB
 
-A STP, SDP or COM on lane 0 inside a TLP closes it with the ``framing`` flag and
-starts the new element. The true body length of every TLP is its symbol times
-less 2 (at least 0), for a cut or oversize TLP too. The last complete word of a
-cut TLP is taken as its LCRC and is not kept. ``lcrc_error`` is evaluated only
-for a TLP that ends in END or EDB.
+A STP, SDP or COM on lane 0 inside a TLP cuts it and starts the new element. A
+TLP of ``n`` symbol times ended by END or EDB has ``n - 2`` body words, and a
+cut TLP keeps every word received, ``n - 1``, whose last may hold LCRC bytes. An
+oversize TLP has 1,029 body words. ``lcrc_error`` is evaluated for every TLP that
+ends in END or EDB, short ones included.
 
-A DLLP always covers two symbol times. If END is missing or a K symbol appears
-in its byte lanes, it is recorded with its CRC error bit set, as a run of its
-own. At a flush (link-down), a partial DLLP or ordered set becomes junk symbol
-times of an idle run, an open SKP ordered set is complete, and a TLP in
-progress closes with ``framing``.
+Only one TLP end is reported per block. A TLP that starts in symbol time 1 to 4
+of a block and ends in the same block is shorter than 5 symbol times, and its
+symbol times are junk symbol times. A short TLP that starts in symbol time 0 or
+crosses a block boundary is a TLP record with ``framing``.
+
+A DLLP with a K symbol in its byte lanes is recorded with its CRC error bit set.
+At a flush (link-down), a partial DLLP or ordered set becomes junk symbol times
+of an idle run, an open SKP ordered set is complete, and a TLP in progress is
+cut.
 
 LCRC-32 and DLLP CRC-16
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -288,7 +299,7 @@ record starts with three words:
      - 3 + captured words
      - bit 15 ``lcrc_error``, 14 ``nullified``, 13 ``framing``, 12 ``oversize``,
        11 ``truncated``, 10..0 true body length in words
-     - bits 11..0 sequence number
+     - bit 12 ``cut``, bits 11..0 sequence number
      - captured body words
    * - 2
      - DLLP
@@ -401,7 +412,8 @@ Drops and gap records
 ---------------------
 
 Records are dropped whole at one point per direction, the input of its record
-FIFO. A dropped record counts these symbol times: a TLP its true body length plus 2,
+FIFO. A dropped record counts these symbol times: a TLP its true body length plus 2
+(plus 1 if cut),
 a DLLP run 2 per DLLP, an ordered-set run 16 per set for EIEOS and 8-word
 records and 4 otherwise, and an idle run its aux field.
 

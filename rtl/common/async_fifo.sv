@@ -53,13 +53,12 @@ module async_fifo #(
 
   logic [ADDR_BITS:0] wr_ptr, wr_gray, rd_ptr, rd_gray;
   logic [ADDR_BITS:0] wr_gray_seen, rd_gray_seen;
-  logic [ADDR_BITS:0] wr_ptr_seen, rd_ptr_seen;
+  logic [ADDR_BITS:0] wr_ptr_seen;
 
   // Write side
-  assign rd_ptr_seen = from_gray(rd_gray_seen);
+  // Compare Gray codes directly to keep the decode off the flag paths
   assign wr_full = !wr_rst_n ||
-                   ((wr_ptr[ADDR_BITS] != rd_ptr_seen[ADDR_BITS]) &&
-                    (wr_ptr[ADDR_BITS-1:0] == rd_ptr_seen[ADDR_BITS-1:0]));
+                   (wr_gray == {~rd_gray_seen[ADDR_BITS:ADDR_BITS-1], rd_gray_seen[ADDR_BITS-2:0]});
 
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
@@ -77,7 +76,7 @@ module async_fifo #(
   sync_bits #(.WIDTH(ADDR_BITS+1)) sync_wr_gray (.clk(rd_clk), .rst_n(rd_rst_n), .in(wr_gray), .out(wr_gray_seen));
   assign wr_ptr_seen = from_gray(wr_gray_seen);
   assign rd_level = wr_ptr_seen - rd_ptr;
-  assign rd_empty = !rd_rst_n || (rd_level == '0);
+  assign rd_empty = !rd_rst_n || (wr_gray_seen == rd_gray);
 
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
