@@ -1,0 +1,79 @@
+#!/usr/bin/env bash
+# Out-of-context timing of the host interface and registers
+set -u
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+build="$root/build/host/ooc"
+mkdir -p "$build"
+cd "$build"
+
+rtl="$root/rtl"
+passed=0
+failed=0
+
+step_result() {
+  if [ "$2" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "pass  $1"
+  else
+    failed=$((failed + 1))
+    echo "FAIL  $1"
+  fi
+}
+
+for tool in yosys nextpnr-ecp5; do
+  if ! command -v "$tool" > /dev/null; then
+    echo "FAIL  $tool not found"
+    echo "0 passed, 1 failed"
+    exit 1
+  fi
+done
+
+# Check that every clock in a log has a PASS line and none fails
+check_timing() {
+  local name=$1 log=$2
+  local lines
+  lines=$(grep -E "Max frequency for clock" "$log" | tail -n "$3")
+  echo "$lines"
+  if [ -n "$lines" ] && [ "$(echo "$lines" | grep -c PASS)" -eq "$3" ] && ! grep -q "FAIL at" <<< "$lines"; then
+    step_result "$name" 0
+  else
+    step_result "$name" 1
+  fi
+}
+
+# Host interface, both clocks at 80 MHz
+echo "synthesize host interface"
+yosys -q -l host_synth.log -p "read_slang $rtl/common/sync_bits.sv $rtl/common/reset_sync.sv \
+  $rtl/common/handshake_sync.sv $rtl/host/usb_fifo_port.sv $rtl/host/register_bus.sv \
+  $rtl/host/command_parser.sv $rtl/host/host_interface.sv $root/tests/host/host_interface_ooc.sv \
+  --top host_interface_ooc; hierarchy -top host_interface_ooc; proc; flatten; tribuf -formal; \
+  chformal -remove; synth_ecp5 -top host_interface_ooc -json host_interface.json"
+step_result "host interface synthesis" $?
+
+echo "place and route host interface at 80 MHz"
+timeout 1200 nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --freq 80 \
+  --placer static --json host_interface.json --log host_pnr.log -q
+step_result "host interface place and route" $?
+check_timing "host interface meets 80 MHz" host_pnr.log 2
+
+# Registers at 83 MHz
+echo "synthesize registers"
+yosys -q -l registers_synth.log -p "read_slang $rtl/core/registers.sv --top registers; \
+  synth_ecp5 -top registers -json registers.json"
+step_result "registers synthesis" $?
+
+echo "place and route registers at 83 MHz"
+timeout 1200 nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --freq 83 \
+  --placer static --json registers.json --log registers_pnr.log -q
+step_result "registers place and route" $?
+check_timing "registers meet 83 MHz" registers_pnr.log 1
+
+# Report the cells used
+for log in host_pnr.log registers_pnr.log; do
+  echo "$log"
+  grep -E "TRELLIS_COMB:|TRELLIS_FF:|TRELLIS_RAMW:|DP16KD:" "$log"
+done
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,91 @@
+#!/usr/bin/env bash
+# Host interface tests
+set -u
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+build="$root/build/host"
+mkdir -p "$build"
+cd "$root"
+
+passed=0
+failed=0
+
+step_result() {
+  if [ "$2" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "pass  $1"
+  else
+    failed=$((failed + 1))
+    echo "FAIL  $1"
+  fi
+}
+
+# Fail at once on a missing tool
+for tool in verilator iverilog vvp; do
+  if ! command -v "$tool" > /dev/null; then
+    echo "FAIL  $tool not found"
+    echo "0 passed, 1 failed"
+    exit 1
+  fi
+done
+
+common="rtl/common/sync_bits.sv rtl/common/reset_sync.sv rtl/common/handshake_sync.sv"
+host="rtl/host/usb_fifo_port.sv rtl/host/register_bus.sv rtl/host/command_parser.sv rtl/host/host_interface.sv"
+bench="sim/models/usb_host_model.sv tests/host/readback_stub.sv tests/host/tb_host.sv"
+
+# Lint each top with every warning on
+echo "lint"
+for top in host_interface registers reset_control; do
+  verilator --lint-only -Wall $common $host rtl/core/registers.sv rtl/top/reset_control.sv \
+    --top-module "$top" > "$build/lint_$top.log" 2>&1
+  status=$?
+  grep -E "%(Warning|Error)" "$build/lint_$top.log" | head -20
+  step_result "verilator lint $top" "$status"
+done
+
+# Check one simulator log: last line exactly 'N passed, N failed' with no failures
+check_log() {
+  local name=$1 log=$2 code=$3
+  local summary
+  summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" | tail -1)
+  grep -E "^  FAIL|^\[" "$log" | head -20
+  echo "      $name: ${summary:-no summary line}"
+  if [ "$code" -eq 0 ] && [ -n "$summary" ] && [ "${summary#* passed, }" = "0 failed" ]; then
+    step_result "$name" 0
+  else
+    step_result "$name" 1
+  fi
+}
+
+# Run in Icarus
+echo "icarus"
+if iverilog -g2012 -o "$build/tb_icarus.vvp" -s tb_host $common $host rtl/core/registers.sv \
+     rtl/top/reset_control.sv $bench > "$build/icarus_build.log" 2>&1; then
+  timeout 600 vvp -n "$build/tb_icarus.vvp" +trace_file="$build/trace_icarus.txt" > "$build/icarus.log" 2>&1
+  check_log "icarus testbench" "$build/icarus.log" $?
+else
+  cat "$build/icarus_build.log"
+  step_result "icarus build" 1
+fi
+
+# Run in Verilator
+echo "verilator"
+if verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module tb_host \
+     -Mdir "$build/verilator" -o tb_host $common $host rtl/core/registers.sv \
+     rtl/top/reset_control.sv $bench > "$build/verilator_build.log" 2>&1; then
+  timeout 600 "$build/verilator/tb_host" +trace_file="$build/trace_verilator.txt" > "$build/verilator.log" 2>&1
+  check_log "verilator testbench" "$build/verilator.log" $?
+else
+  tail -30 "$build/verilator_build.log"
+  step_result "verilator build" 1
+fi
+
+# Compare the trace files the two simulators wrote
+if [ -s "$build/trace_icarus.txt" ] && cmp -s "$build/trace_icarus.txt" "$build/trace_verilator.txt"; then
+  step_result "trace files agree ($(wc -l < "$build/trace_icarus.txt") words)" 0
+else
+  step_result "trace files agree" 1
+fi
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
