@@ -57,8 +57,12 @@ clock domain.
 Parser
 ------
 
-``parser`` takes one block per core cycle. Outputs are registered and appear a
-fixed number of cycles after the block, all fields of one block together.
+``parser`` takes one block per core cycle. It holds each block until the next
+block or a flush arrives, because a TLP cut by STP, SDP or COM in the next
+symbol time ends in symbol time 4 of the held block. A block's results appear a
+fixed number of cycles after the following block or flush, all fields of one
+block together. A flush releases the held block without lookahead and then
+reports an open TLP as a TLP end at index 0 with ``out_valid`` low.
 
 .. code-block:: systemverilog
 
@@ -77,7 +81,7 @@ fixed number of cycles after the block, all fields of one block together.
      output logic [4:0][31:0]  out_body_word,
      output logic              out_tlp_end,       // at most one TLP end per block
      output logic [2:0]        out_tlp_end_index, // its symbol time, 0 to 4 (0 for a flush)
-     output logic [4:0]        out_tlp_flags,     // lcrc_error, nullified, framing, oversize, 0
+     output logic [4:0]        out_tlp_flags,     // lcrc_error, nullified, framing, oversize, cut
      output logic [10:0]       out_tlp_body_words,// true body length in words
      output logic [11:0]       out_tlp_sequence,
      output logic [4:0][31:0]  out_dllp_word,     // DLLP bytes 0 to 3, valid at a DLLP's last symbol time
