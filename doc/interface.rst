@@ -165,3 +165,292 @@ zero and are ignored on write.
 Counters count while capturing, wrap at 2^32 and are cleared at start and by the
 clear bit. The error log keeps the oldest 16 entries and drops later ones until
 entries are removed.
+
+Ports
+-----
+
+The image has the ports below. The pin of every port bit is in the pin table.
+Both LVDS inputs of a direction use 100-ohm differential termination in the
+device. The 3.3 V outputs use fast slew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - I/O standard
+     - Clock domain
+     - Function
+   * - ``ref_clk_25``
+     - in
+     - 1
+     - LVCMOS33
+     - clock
+     - 25 MHz reference for the core and SDRAM clocks and for reset control
+   * - ``rst_n``
+     - in
+     - 1
+     - LVCMOS33, pull-up
+     - asynchronous
+     - board reset, active low, resets every domain
+   * - ``status_led``
+     - out
+     - 4
+     - LVCMOS33
+     - core
+     - bit 0 capturing, 1 link A up, 2 link B up, 3 error seen since the last
+       start (input FIFO overflow, trace invalid or bridge order error)
+   * - ``a_clk_p``
+     - in
+     - 1
+     - LVDS25
+     - clock
+     - direction A forwarded clock, 85.714 MHz, pattern ``1100011``
+   * - ``a_data_p``
+     - in
+     - 16
+     - LVDS25
+     - word A
+     - direction A data pairs, 600 Mb/s each
+   * - ``b_clk_p``
+     - in
+     - 1
+     - LVDS25
+     - clock
+     - direction B forwarded clock
+   * - ``b_data_p``
+     - in
+     - 16
+     - LVDS25
+     - word B
+     - direction B data pairs
+   * - ``sd0_clk``, ``sd1_clk``
+     - out
+     - 1 each
+     - LVCMOS33
+     - SDRAM, shifted
+     - SDRAM clock, from the SDRAM pin clock
+   * - ``sd0_cke``, ``sd1_cke``
+     - out
+     - 1 each
+     - LVCMOS33
+     - SDRAM
+     - clock enable, low during an SDRAM domain reset
+   * - ``sd0_cs_n``, ``sd0_ras_n``, ``sd0_cas_n``, ``sd0_we_n`` and the
+       ``sd1_`` forms
+     - out
+     - 1 each
+     - LVCMOS33
+     - SDRAM
+     - command
+   * - ``sd0_ba``, ``sd1_ba``
+     - out
+     - 2 each
+     - LVCMOS33
+     - SDRAM
+     - bank address
+   * - ``sd0_addr``, ``sd1_addr``
+     - out
+     - 13 each
+     - LVCMOS33
+     - SDRAM
+     - row and column address
+   * - ``sd0_dqm``, ``sd1_dqm``
+     - out
+     - 4 each
+     - LVCMOS33
+     - SDRAM
+     - byte masks, held low
+   * - ``sd0_dq``, ``sd1_dq``
+     - inout
+     - 32 each
+     - LVCMOS33
+     - SDRAM
+     - data
+   * - ``usb_clk``
+     - in
+     - 1
+     - LVCMOS33
+     - clock
+     - 60 MHz bridge clock
+   * - ``usb_data``
+     - inout
+     - 8
+     - LVCMOS33
+     - USB
+     - bridge data
+   * - ``usb_rxf_n``
+     - in
+     - 1
+     - LVCMOS33
+     - USB
+     - low while the bridge holds a byte from the host
+   * - ``usb_txe_n``
+     - in
+     - 1
+     - LVCMOS33
+     - USB
+     - low while the bridge can take a byte for the host
+   * - ``usb_rd_n``
+     - out
+     - 1
+     - LVCMOS33
+     - USB
+     - read strobe
+   * - ``usb_wr_n``
+     - out
+     - 1
+     - LVCMOS33
+     - USB
+     - write strobe
+   * - ``usb_oe_n``
+     - out
+     - 1
+     - LVCMOS33
+     - USB
+     - low while the bridge drives the data bus
+   * - ``usb_siwu_n``
+     - out
+     - 1
+     - LVCMOS33
+     - USB
+     - send immediate, held high
+
+Bridge timing at the pins
+-------------------------
+
+Every bridge output of the image (``usb_data`` when driven, its output enable,
+``usb_rd_n``, ``usb_wr_n`` and ``usb_oe_n``) comes from a flip-flop on the rising
+edge of ``usb_clk``. Every bridge input (``usb_data``, ``usb_rxf_n`` and
+``usb_txe_n``) is registered on the rising edge before it is used. Below, an
+edge is a rising edge of ``usb_clk`` at the pins.
+
+Reading from the bridge
+  The image asserts OE# when it sees RXF# low and has room for at least four
+  more bytes in its 8-byte receive buffer. RD# follows from the next edge and
+  stays low while both conditions hold. A byte is taken at every edge at which
+  RD# and RXF# are both low. Because the decision is made on inputs registered
+  one edge earlier, bytes already committed on the pins can arrive after the
+  buffer has stopped asking for more, and the four free places hold them.
+
+Writing to the bridge
+  The image drives a byte and WR# low from the same edge. The bridge takes the
+  byte at the next edge if TXE# is low there. The image judges each byte one edge
+  later. A byte that met TXE# high is sent again, together with every byte
+  behind it, so bytes reach the host in order. The byte after a refused one is
+  already on the pins, so the bridge must keep TXE# high for at least two edges
+  once it has refused a byte. If it takes that byte all the same, the image
+  records an order error, shown on ``status_led`` bit 3.
+
+Bus turnaround
+  The image releases the data bus at the edge at which it leaves writing and
+  asserts OE# no earlier than the next edge. When it leaves reading it raises
+  OE# one edge before it drives the bus. A write is started ahead of a read
+  when both are possible.
+
+After a ``DOMAIN_RESET`` write with bit 2 set, the image reads no byte from the
+bridge until the USB reset has taken place, so later commands stay in the bridge.
+
+The timing budget at 60 MHz (16.7 ns) uses the assumed bridge figures below. The
+image figures come from the routed design of each release, and the check is not
+built yet.
+
+.. list-table:: Bridge timing budget
+   :header-rows: 1
+
+   * - Path
+     - Condition
+     - Assumed figures
+   * - image output to bridge input
+     - clock pin to output pin of the image at most 8.2 ns
+     - bridge setup 8.0 ns, bridge hold 0 ns, board delay 0.5 ns
+   * - bridge output to image input, setup
+     - data pin to register, less the clock insertion delay, at most 9.2 ns
+       less the register setup time
+     - bridge output valid 7.0 ns after its clock, board delay 0.5 ns
+   * - bridge output to image input, hold
+     - clock insertion delay less the data pin to register delay below 1.5 ns
+       less the register hold time
+     - bridge output held 1.0 ns after its clock, board delay 0.5 ns
+
+Note that ``usb_clk`` reaches the image's registers through the global clock
+network without a PLL, so its insertion delay is not compensated. The hold
+condition is the one at risk, and the input registers should be placed in the
+I/O cells with their input delay set for zero hold.
+
+Requests that meet
+------------------
+
+The host sends one command at a time and every command is answered before the
+next is parsed, so two host commands never overlap. Later bytes wait in the
+bridge. The cases below are those in which a command meets the capture, a
+reset or a link event.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - ``TRUNCATE`` or ``TRACE_LIMIT`` written while ``STATUS`` bit 0 or 1
+       is set
+     - Status 1. The register keeps its value, so the whole capture and its
+       drain use the values read at start.
+   * - ``CONTROL`` start while capturing or draining
+     - Status 0. The start is ignored, and the counters and error logs are not
+       cleared.
+   * - ``CONTROL`` start while ``STATUS`` bit 4 (SDRAM ready) is clear
+     - Status 0. The start is ignored and ``STATUS`` bit 0 stays clear. Check
+       bit 4 before a start, and bit 0 after it.
+   * - ``CONTROL`` stop while draining, or while idle
+     - Status 0. The stop is ignored and the drain goes on.
+   * - ``CONTROL`` start and stop in one write
+     - When idle the capture starts and the stop is ignored. While capturing
+       the capture stops.
+   * - A host stop in the same core cycle as the trace limit
+     - The capture stops once, and the capture end record has both the trace
+       full bit and the stopped-by-host bit set.
+   * - Clear bit while capturing
+     - Ignored, as the register map states.
+   * - Counter or error log read while capturing
+     - The value at the core cycle in which the request reaches the core. An
+       entry added to the error log in the cycle of a removal is kept unless
+       the log was full.
+   * - Trace read while capturing, while draining, before the first capture
+       or after an SDRAM reset
+     - Status 4 and no trace bytes. The decision is taken from ``STATUS`` when
+       the command is executed, so a read sent before the drain ends is refused
+       even if the drain ends while it waits in the bridge.
+   * - Trace read beyond ``TRACE_LENGTH``
+     - Status 5 and no trace bytes.
+   * - Link-down on both directions at once
+     - Each direction writes its own link-down record, stamped on the lagged
+       timebase, and equal stamps put A first. The capture, the timebase and
+       the merge carry on, because both watermarks follow the lagged timebase.
+   * - ``DOMAIN_RESET`` of the core, then a register access
+     - The reply to the ``DOMAIN_RESET`` write is sent before the reset, which
+       begins 64 reference cycles (2.56 us) after the write reaches reset
+       control. An access that meets the reset is answered either normally or
+       with status 1, and the order is free. A write answered with status 1 may
+       have taken effect, but the reset returns every register to its reset
+       value. Accesses are taken again as soon as the core side of the register
+       crossing is out of reset.
+   * - ``DOMAIN_RESET`` of the core during a capture
+     - The capture ends without a capture end record, and a trace read is
+       answered with status 4 until the next capture has drained.
+   * - ``DOMAIN_RESET`` of the USB domain
+     - The reply is sent, and no further byte is read from the bridge until the
+       reset, 4,096 reference cycles (164 us) later. If the reset does not
+       come within 131,072 bridge clock cycles (2.2 ms), commands are taken
+       again.
+   * - USB reset during a trace read
+     - Only the board reset can cause one, because a ``DOMAIN_RESET`` command
+       waits in the bridge until the trace read is answered. The reply stops at
+       once, possibly within a word. The readback engine empties its FIFO, and
+       no command is taken before it has acknowledged the abort. A trace read
+       sent after that returns exactly the words requested. Discard the partial
+       reply, and purge the bridge's buffers, because bytes held by the image's
+       receive buffer are lost.
+   * - SDRAM reset during a trace read
+     - The rest of the reply is sent as zero words, and later trace reads are
+       answered with status 4.

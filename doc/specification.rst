@@ -102,6 +102,110 @@ A symbol time's stamp is the value of ``S`` at the valid slot that carried its
 lane 0 symbol. Lane 0's deskew delay is therefore taken out of the stamp, so
 opposite lane skews on the two directions do not separate their stamps.
 
+Stamp accuracy between directions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Events seen on both directions within the same 4 ns must carry stamps at most
+48 ns apart. Both stamp counters follow the same timebase through identical
+pipelines with the same ``STAMP_LATENCY`` (17 units), so every fixed delay
+cancels between directions. Only the terms that vary from sample to sample, or
+that differ between the two paths, enter the budget.
+
+.. list-table:: Stamp budget between directions
+   :header-rows: 1
+
+   * - Term
+     - Units
+     - ns
+     - Source
+   * - Timebase step
+     - 4
+     - 16.0
+     - the timebase advances by 4 units per 16 ns core cycle
+   * - Synchronizer sampling
+     - 2.9
+     - 11.7
+     - one period of the 85.714 MHz word clock, the uncertainty of the
+       two-flop synchronizer on the Gray bus
+   * - Slot quantization
+     - 1
+     - 4.0
+     - each direction places an event in its own 4 ns slot
+   * - Correction bound
+     - 2
+     - 8.0
+     - ``STAMP_BOUND``
+   * - Lane deskew
+     - 0
+     - 0
+     - the stamp is taken at lane 0 arrival, so deskew adds nothing beyond the
+       slot
+   * - Routed skew of the timebase Gray bus
+     - 0.75
+     - 3.0
+     - bound of the clock and reset plan, to be checked in the routed design of
+       each release
+   * - Front-end skew between directions
+     - 0.75
+     - 3.0
+     - assumed
+   * - Total
+     - 11.4
+     - 45.7
+     -
+   * - Limit
+     - 12
+     - 48.0
+     -
+   * - Margin
+     - 0.6
+     - 2.3
+     -
+
+The timebase step and the synchronizer term together describe where the
+decoded timebase can stand against real time. The counter is not moved by every
+sample. It advances once per valid slot and is pulled by one unit only when it
+stands more than ``STAMP_BOUND`` from the compensated timebase. Because the
+sampled timebase sweeps a range of 6.9 units, more than twice ``STAMP_BOUND``,
+each counter is pulled from both sides and stays inside that range, widened by
+the one-unit correction step. Counting the full ``STAMP_BOUND`` once is
+therefore conservative.
+
+The front-end skew is the difference between the two directions' latencies from
+the link to the LVDS pins, board and cables included. It is an assumed figure:
+the front-end board is outside this design, and its figure must be at most
+3.0 ns for the budget to hold with the margin shown. Together with the routed
+skew bound it takes 6.0 ns of the 8.3 ns left after the four fixed terms.
+
+The receive testbench (``tests/rx/run.sh verilator``) runs both directions with
+the word clocks at +100 and -100 ppm, the links at +300 and -300 ppm, the core
+clock at +50 ppm and opposite lane skews (delays 3, 4, 5 and 6 symbol times on A
+against 3, 2, 1 and 0 on B). It compares every stamp with the time its lane 0
+symbol went on the wire. It has no routed skew and no front-end skew, so it
+covers the first five terms only (31.7 ns allowed).
+
+.. list-table:: Receive testbench stamp figures, Verilator
+   :header-rows: 1
+
+   * - Case
+     - Stamp minus wire time, A
+     - Stamp minus wire time, B
+     - Largest difference between directions
+   * - opposite lane skews
+     - 0.21 to 3.56 units
+     - -0.40 to 3.43 units
+     - 3.21 units (12.8 ns)
+   * - clock stop of 2,500 symbol times
+     - -0.06 to 3.31 units
+     - -0.39 to 3.06 units
+     - 3.20 units (12.8 ns)
+
+The same run reports that the timebase leads a block's stamp by at most 31 units
+when the core reads the block from the input FIFO (29 on B). The lag of a down
+direction's watermark, ``LAG``, is 128 units (512 ns), so 97 units (24 core
+cycles) remain for the parser and compressor pipeline. The merge-order check of
+the top-level testbench must confirm that this is enough.
+
 Gearbox and block format
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -450,3 +554,396 @@ start and ``T1`` at stop. A record is admitted by its stamp alone, so a record
 stamped before ``T1`` is written whole even if it runs past ``T1``, and a run or
 TLP that started before ``T0`` is not written. Link records obey the window too. The capture start record carries ``T0`` and the capture
 end record ``T1``.
+
+Rates and sizes
+---------------
+
+Every rate limit is given in records per second as well as bytes per second,
+because the merge is bounded by records and the packer and SDRAM by bytes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Derivation
+   * - Link, per direction
+     - 250.075 M symbol times/s at most
+     - 250 M symbol times/s plus 300 ppm
+   * - LVDS slot capacity
+     - 257.1 M slots/s
+     - 3 slots x 85.714 MHz, 2.8% above the fastest link
+   * - Core capacity
+     - 312.5 M symbol times/s
+     - 5 symbol times x 62.5 MHz, so the input FIFO is read at most 80% of
+       cycles
+   * - Merge
+     - 125 M records/s, 62.5 M/s from one direction
+     - one record per direction per core cycle
+   * - Packer into staging
+     - 16 words per cycle, 4.0 GB/s
+     - 16 x 4 bytes x 62.5 MHz
+   * - Back-to-back minimum TLPs, both directions
+     - 100 M records/s, 2.4 GB/s
+     - 50 M TLPs/s per direction (5 symbol times each), 6-word records
+   * - SDRAM peak
+     - 1.0 GB/s
+     - 2 channels x 4 bytes x 125 MHz
+   * - SDRAM sustained write
+     - 970 MB/s
+     - 97% write efficiency, derived below
+   * - Trace memory
+     - 128 MB (33,554,432 words)
+     - 0.192 s at 700 MB/s, 0.138 s at the measured 970 MB/s
+   * - ``FINAL_RESERVE``
+     - 22,686 words
+     - both record FIFOs (2 x (8,192 + 3 x 1,024) words), 8 rows of 16 words
+       in the merge, packer and admission path, two gap records, the end record
+       and 15 words of padding
+
+Input FIFO
+~~~~~~~~~~
+
+Each input FIFO holds 512 blocks of 228 bits in 7 block RAMs (7 x 36 = 252
+bits), 2,560 symbol times or 10.2 us of link. The core reads a block per cycle
+while the link is up, so the FIFO stays near empty in normal operation. Its
+depth covers the time that the parser is held while a link-up record is written
+and the drain after a link loss.
+
+Record FIFOs
+~~~~~~~~~~~~
+
+Each direction has 8,192 data words and 1,024 headers. Words 0 to 2 of every
+record are one header entry, and the remaining words go to the data queue. The
+FIFOs must hold the records of one direction for as long as the other direction
+holds its watermark. The longest hold is a TLP of 1,031 symbol times (4.12 us).
+An open run is closed at ``RUN_LIMIT`` (1,024 symbol times, 4.1 us), which is
+shorter.
+
+The densest stream in records is a junk symbol time alternating with a DLLP
+with a CRC error, 2 records every 3 symbol times, which is 688 headers over
+1,031 symbol times. The densest stream in data words is one of TLPs, with fewer
+body words than symbol times, so at most 1,031 data words. The largest TLP
+record is 1,032 words (3 header words and 1,029 body words). Counted together
+with one such record and the reserve (2 data words and 3 headers), the hold
+needs 2,062 of the 8,192 data words and 692 of the 1,024 headers.
+
+Staging
+~~~~~~~
+
+Staging has 3,072 rows of 16 words (192 KB). One row is kept empty to tell a
+full ring from an empty one, so 3,071 rows (196,544 bytes) can be filled. At
+back-to-back minimum TLPs on both directions the packer fills staging at 2.4 GB/s
+while the SDRAM drains it at 0.97 GB/s, a net 1.4 GB/s. The model's flow
+statistics below show the burst that staging and the record FIFOs absorb before
+the first gap: 170.5 us. The flow-model trace of the same run (``stats --mix
+b2b_min_tlp --keep``, same seed and length) holds 16,973 records (407,352 bytes)
+ahead of the first gap record.
+
+SDRAM write efficiency
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each channel writes single words (burst length 1) in page order, 512 words per
+page. The controller opens the next page in the next bank while the current page
+is still being written (from column 480), so a page change costs no cycle by
+itself. A refresh is issued at a page boundary once 420 cycles have passed since
+the last one, which in a steady write stream is every page boundary. Such a
+boundary costs 16 cycles: precharge 2 cycles after the last write, refresh 3
+cycles later, activate 9 cycles after the refresh and the first write 3 cycles
+after that. The efficiency is 512 / (512 + 16) = 97.0%, so the two channels
+drain 970 MB/s, 39% above the 700 MB/s required.
+
+The SDRAM needs 8,192 refreshes in 64 ms (assumed data-sheet figure), one every
+7.8 us or 976 cycles. A refresh at every page boundary comes every 4.2 us, and
+the controller forces one after 930 cycles (7.4 us) in any case.
+
+The memory subsystem testbench (``tests/mem/run.sh``, reduced staging of 64
+rows) measured 32,768 words in 33,775 cycles on channel 0, an efficiency of
+0.9702, in its long write case.
+
+Block RAMs
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - User
+     - Block RAMs
+     - Derivation
+   * - Input FIFOs
+     - 14
+     - 2 x 7, 512 x 228 bits
+   * - Record FIFO data queues
+     - 32
+     - 2 x 16 banks of 512 x 32 bits
+   * - Record FIFO header queues
+     - 12
+     - 2 x 2 banks of 512 x 96 bits, 3 block RAMs each
+   * - Staging
+     - 96
+     - 16 banks of 3,072 x 32 bits, 6 block RAMs each
+   * - Readback FIFO
+     - 1
+     - 512 x 32 bits
+   * - Total
+     - 155 of 208
+     - 75%
+
+The error logs and the compressor queues are in distributed RAM and registers.
+Synthesis of ``record_fifo`` alone (``synth_ecp5``) maps 22 block RAMs per
+direction, as derived. The total is 11 above the 144 that the requirements
+estimate. The record FIFOs take 44 block RAMs where the estimate gives the merge
+and packer 16, and the parser, compressor, SDRAM controllers and control logic
+use none of the 32 estimated for them.
+
+Compression and gap statistics
+------------------------------
+
+The table below was made by the model's statistics tool (``make -C model
+BUILD=/work/main/build/model``, then ``bash model/run_stats.sh``). Each mix was
+generated with seed 1 for 1,000,000 symbol times per direction (4.0 ms at 250 M
+symbol times/s) and modelled with a payload truncation length of 256 bytes. The
+compression ratio is the symbol bytes of both directions (4 bytes per symbol
+time) over the record bytes. Rates are taken at line rate over the generated
+time.
+
+The gap figures come from the model's flow model of the record path, not from
+the RTL. It admits records into record FIFOs of 8,192 data words and 1,024
+headers per direction, merges at most one record per direction per 16 ns cycle,
+packs 16 words per cycle into 192 KB of staging and drains staging at 950 MB/s,
+which is below the measured 970 MB/s. It ignores the trace space account and the
+pipeline latencies.
+
+.. list-table:: Model statistics, seed 1, 1,000,000 symbol times per direction
+   :header-rows: 1
+
+   * - Mix
+     - Records
+     - Record bytes
+     - Compression ratio
+     - Records/s (M)
+     - MB/s
+     - First gap (us)
+     - Dropped packets
+     - Dropped symbol times
+     - Records dropped (%)
+     - Gap records
+   * - ``b2b_min_tlp``
+     - 398,806
+     - 9,571,320
+     - 0.8
+     - 99.71
+     - 2,393.0
+     - 170.49
+     - 285,284
+     - 1,426,429
+     - 71.53
+     - 65,891
+   * - ``typical``
+     - 76,710
+     - 4,246,160
+     - 1.9
+     - 19.18
+     - 1,061.5
+     - 2,446.90
+     - 1,608
+     - 48,101
+     - 2.20
+     - 1,547
+   * - ``dllp_flood``
+     - 106,539
+     - 2,364,268
+     - 3.4
+     - 26.64
+     - 591.1
+     - none
+     - 0
+     - 0
+     - 0.00
+     - 0
+   * - ``idle``
+     - 1,954
+     - 23,448
+     - 341.2
+     - 0.49
+     - 5.9
+     - none
+     - 0
+     - 0
+     - 0.00
+     - 0
+   * - ``mw256_65``
+     - 36,410
+     - 2,996,620
+     - 2.7
+     - 9.10
+     - 749.2
+     - none
+     - 0
+     - 0
+     - 0.00
+     - 0
+
+Note that the ``typical`` mix offers 1,061.5 MB/s, more than the SDRAM drains,
+so it too ends in gaps once staging is full. The ``mw256_65`` mix, 256-byte
+writes at 65% load on one direction, stays below the drain and loses nothing.
+
+Link down and recovery
+----------------------
+
+Each direction has its own link sequencer in the core domain, which keeps
+running while the word clock is stopped. A link is up once its PLL is locked,
+words and lanes are aligned, the front end reports lock and the link-up record
+has been written. Blocks are read from the input FIFO only while the link is up.
+
+The sequencer declares the link down when any of these holds: the PLL is
+unlocked, the word clock has not toggled for 255 core cycles, the clock pattern
+has been wrong for 8 words running, or the front end reports loss of lock. The
+causes go into the link-down record. The sequencer then lets the parser empty
+the input FIFO for at most 1,024 core cycles, flushes the parser, holds the word
+domain and the input FIFO in reset and asks for the link-down record. From then
+on the direction's watermark is ``T - LAG``. The other direction and the
+timebase are not touched.
+
+When the PLL locks again the sequencer waits 16 core cycles and releases the
+word domain. The receive unit stops the edge clock, releases the divider and
+starts the edge clock again, with 8 core cycles between the steps, before it
+releases the input FIFO and the word domain. Word alignment and lane deskew
+follow in the word domain. Once both are locked and the front end reports lock,
+the link-up record is stamped and written, and blocks flow again.
+
+.. list-table:: Recovery budget from the return of the word clock
+   :header-rows: 1
+
+   * - Step
+     - Worst case
+     - Derivation
+   * - Loss detection, if the loss is still being handled
+     - 4.1 us
+     - 255 quiet core cycles, synchronizer and register
+   * - Drain of the input FIFO
+     - 16.4 us
+     - 1,024 core cycles
+   * - PLL lock
+     - 15 ms
+     - assumed data-sheet maximum
+   * - Lock synchronizer and settle time
+     - 0.3 us
+     - 2 + 16 core cycles
+   * - Edge clock and divider start
+     - 0.4 us
+     - 25 core cycles
+   * - Input FIFO and word domain release
+     - 0.1 us
+     - 3 core cycles and 2 word cycles
+   * - Word alignment
+     - 0.9 us
+     - at most 6 bit slips of 11 word cycles and 4 good words
+   * - Lane deskew lock
+     - 12.3 us
+     - two agreeing COM windows, at most two SKP intervals of 1,538 symbol
+       times on a link that sends no training sets
+   * - Link-down and link-up records
+     - 1 us
+     - allowance, written from the reserve
+   * - Total
+     - 15.04 ms
+     -
+   * - Limit
+     - 20 ms
+     - margin 4.96 ms
+
+The PLL lock time is taken from the LFE5U-85F family data sheet, sysCLOCK PLL
+timing, as an assumed figure, and is not measured. The budget also assumes that
+the front end forwards its clock only once it holds symbol lock again, so that
+its own recovery lies before the clock's return. The record allowance is not
+derived from the RTL and must be confirmed by the top-level link-down test. In
+the receive testbench's clock-stop case, with its behavioural PLL model, link-up
+followed 1.87 us after the clock returned.
+
+Domain resets
+-------------
+
+Every clock domain has its own reset, asserted asynchronously and released on
+its own clock. The clock and reset plan gives the synchronizers and the release
+order. No port accepts a transfer while the logic behind it is in reset. Every
+asynchronous FIFO and every handshake crossing enters and leaves reset as one
+unit when either of its domains is reset.
+
+A reset of one domain alone has the effects below. You can request the core,
+SDRAM and USB resets with the ``DOMAIN_RESET`` register. A word domain reset has
+no register bit, because it is the link-down path above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Causes
+     - During the reset
+     - Just after the reset
+   * - word A or B
+     - link loss, core reset
+     - The input FIFO reports empty to the parser and full to the gearbox.
+       The link is down, the watermark is ``T - LAG``, and ``STATUS`` bit 5 or
+       6 is clear.
+     - The FIFO read side leaves reset first and the write side two word
+       cycles later. No block is read before the link-up record is written.
+   * - core
+     - ``DOMAIN_RESET`` bit 0, core PLL unlocked, board reset
+     - The timebase, capture control, parsers, compressors, record FIFOs,
+       merge, packer and registers are reset, and both word domains are held
+       through their link sequencers. A capture in progress ends without a
+       capture end record. The SDRAM side stops writing and drops a pending
+       flush. Register accesses and trace reads are answered busy.
+     - The timebase restarts at 0 and the stamp counters reload from it. The
+       registers hold their reset values and ``STATUS`` shows no trace ready,
+       so a trace read is answered with status 4 until the next capture has
+       drained, although the SDRAM contents are kept. Staging takes no row
+       before it has resynchronized with the trace writer.
+   * - SDRAM
+     - ``DOMAIN_RESET`` bit 1, core PLL unlocked, board reset
+     - Both controllers drive CKE low and CS# high and release DQ. Staging
+       takes no row, so records back up in the record FIFOs and drops become
+       gap records. A flush already sent to the SDRAM side is answered at once,
+       and a later one once the SDRAM side is back. A trace read in progress is
+       completed with zero words.
+     - Each controller waits 25,000 cycles (200 us), precharges, refreshes 8
+       times and loads the mode register before ``STATUS`` bit 4 is set.
+       Staging then resynchronizes. The trace stays invalid (``STATUS`` bit 7)
+       until the next capture starts.
+   * - USB
+     - ``DOMAIN_RESET`` bit 2, board reset
+     - RD#, WR# and OE# are high, SIWU# is high and the data bus is released.
+       The register crossing is held in reset on both sides. The readback
+       engine is told to abort.
+     - No byte is taken from the bridge until the readback engine has emptied
+       its FIFO and acknowledged the abort. Capture, counters and the trace
+       are not affected.
+
+The ports of the other domains carry on during any of these resets. The
+interface document states the host's view of each case.
+
+Figures that disagree
+---------------------
+
+Where two figures disagree, the external one is kept and the arithmetic is
+recorded here.
+
+* The plan gives 7-word records and 2.8 GB/s for back-to-back minimum TLPs on
+  both directions. In this record format a 3-DW memory read without data is
+  3 header words and 3 body words, 6 words, so the figure is 50 M x 2 x 24 bytes
+  = 2.4 GB/s (2,393 MB/s in the model). The requirement that back-to-back
+  small packets exceed the write rate holds either way, because 2.4 GB/s is 3.4
+  times 700 MB/s.
+* The requirements give about 0.18 s for 128 MB at 700 MB/s, which is 128 / 700
+  with both figures in the same unit. With 128 MB = 2^27 bytes and 700 MB/s =
+  700 x 10^6 bytes/s, the duration is 0.192 s. The requirement's rate is kept,
+  and the durations in this document use the second form.
+* The requirements place the SDRAM on the top and bottom sides. The bottom edge
+  of the package has 27 I/O (14 user I/O in bank 4 and 13 configuration pins in
+  bank 8), and one 32-bit channel needs 57 signals (32 data, 13 address, 2 bank
+  address, 4 byte masks and 6 control and clock), 30 more than the edge holds.
+  Both channels are therefore placed on the top corners (banks 0 and 7, banks 1
+  and 2), as the pin table shows.
+* The requirements estimate 144 block RAMs and the plan 150. The design as built
+  uses 155, as derived above, within the 208 of the device.

@@ -95,8 +95,12 @@ module registers #(
 
   logic clear_now;
 
-  assign clear_now = control_write &&
-                     (reg_write_data[0] || (reg_write_data[2] && !capturing));
+  // Clear only when a start is accepted or the clear bit is written while idle
+  logic idle;
+
+  assign idle      = !capturing && !draining;
+  assign clear_now = control_write && idle &&
+                     ((reg_write_data[0] && sdram_ready) || reg_write_data[2]);
 
   // Control pulses
   always_ff @(posedge clk or negedge rst_n) begin
@@ -231,7 +235,7 @@ module registers #(
             ADDRESS_TRUNCATE: begin
               if (!reg_write)
                 reg_read_data <= {19'd0, truncate};
-              else if (capturing)
+              else if (!idle)
                 reg_status <= STATUS_BUSY;
               else if (reg_write_data > 32'(TRUNCATE_MAX))
                 truncate <= TRUNCATE_MAX;
@@ -243,7 +247,7 @@ module registers #(
             ADDRESS_TRACE_LIMIT: begin
               if (!reg_write)
                 reg_read_data <= {6'd0, trace_limit};
-              else if (capturing)
+              else if (!idle)
                 reg_status <= STATUS_BUSY;
               else if (reg_write_data < 32'(LIMIT_MIN))
                 trace_limit <= LIMIT_MIN;

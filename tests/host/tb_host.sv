@@ -419,8 +419,10 @@ module tb_host;
     expect_write(8'h01, 32'h4, 8'd0, "CONTROL clear while capturing");
     expect_read(8'h14, expected[0][4], 8'd0, "clear ignored while capturing");
     expect_write(8'h01, 32'h1, 8'd0, "CONTROL start while capturing");
-    expect_read(8'h24, 32'h0, 8'd0, "start clears the counters");
+    expect_read(8'h24, expected[1][4], 8'd0, "start ignored while capturing");
     @(posedge core_clk) capturing <= 1'b0;
+    expect_write(8'h01, 32'h1, 8'd0, "CONTROL start when idle");
+    expect_read(8'h24, 32'h0, 8'd0, "start clears the counters");
     @(posedge core_clk) expected_clear <= 1'b1;
     @(posedge core_clk) expected_clear <= 1'b0;
 
