@@ -333,10 +333,13 @@ of a block and ends in the same block is shorter than 5 symbol times, and its
 symbol times are junk symbol times. A short TLP that starts in symbol time 0 or
 crosses a block boundary is a TLP record with ``framing``.
 
-A DLLP with a K symbol in its byte lanes is recorded with its CRC error bit set.
-At a flush (link-down), a partial DLLP or ordered set becomes junk symbol times
-of an idle run, an open SKP ordered set is complete, and a TLP in progress is
-cut.
+A DLLP with a K symbol in any of its six byte lanes (four DLLP bytes and two CRC
+bytes) is recorded with its CRC error bit set. At a flush (link-down), a partial
+DLLP or ordered set becomes junk symbol times of an idle run, an open SKP
+ordered set is complete, and a TLP in progress is cut. A TLP cut by a flush is
+always a TLP record, never junk. The parser reports a partial ordered set's
+symbol times as ordered-set symbol times without a last one, and the compressor
+turns them into junk.
 
 LCRC-32 and DLLP CRC-16
 ~~~~~~~~~~~~~~~~~~~~~~~~

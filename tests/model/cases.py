@@ -744,6 +744,17 @@ def link_cases():
     quiet(case)
     cases.append(case)
 
+    case = Case("down_in_skp_set")
+    start = case.a.idle(3)
+    case.a.add(SKP_SET[:2])
+    case.a.expect(idle_record(0, start, 5, skp_sets=1))
+    down, up = case.a.down(64, 0x02)
+    case.a.expect(down_record(0, down, 0x02))
+    case.a.expect(up_record(0, up))
+    idle_tail(case, case.a)
+    quiet(case)
+    cases.append(case)
+
     case = Case("down_in_ts1")
     case.a.idle(1)
     case.a.expect(idle_record(0, 0x100, 1))
