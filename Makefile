@@ -8,7 +8,7 @@ DEVICE     := --85k
 SPEED      := 7
 LPF        := constraints/analyzer_top.lpf
 
-RTL_PKG    := rtl/common/analyzer_pkg.sv
+RTL_PKG    := rtl/common/analyzer_pkg.sv $(filter-out rtl/common/analyzer_pkg.sv,$(sort $(wildcard rtl/*/*_pkg.sv)))
 RTL_FILES  := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(wildcard rtl/common/*.sv rtl/rx/*.sv rtl/core/*.sv rtl/mem/*.sv rtl/host/*.sv rtl/top/*.sv)))
 SIM_PRIMS  := $(sort $(wildcard sim/primitives/*.sv))
 
@@ -22,7 +22,7 @@ ci:
 
 lint:
 	@mkdir -p $(BUILD)/lint
-	verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-DECLFILENAME --top-module $(TOP) $(RTL_FILES) $(SIM_PRIMS)
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-DECLFILENAME --timescale 1ns/1ps --top-module $(TOP) $(RTL_FILES) $(SIM_PRIMS)
 	iverilog -g2012 -o $(BUILD)/lint/$(TOP).vvp -s $(TOP) $(RTL_FILES) $(SIM_PRIMS)
 
 model:

@@ -12,7 +12,7 @@ SUMMARY = re.compile(r"^(?:\w+:\s*)?(\d+) passed, (\d+) failed(?:, \d+ skipped)?
 
 # Unit testbenches, in the order they are listed in the README
 UNIT_TESTS = [
-    "tests/pins/run.sh",
+    "tests/pins/test_check_pins.sh",
     "tests/rx/run.sh",
     "tests/parser_smoke/run.sh",
     "tests/parser/run.sh",
