@@ -31,11 +31,13 @@ DirectionResult compress_direction(const std::vector<BlockLine>& blocks, int dir
   for (size_t number = 0; number < blocks.size(); ++number) {
     const BlockLine& line = blocks[number];
 
-    // Refuse stamps that go backwards, because the merge relies on them
-    if (line.stamp < floor)
-      throw FileError("direction " + std::string(1, "AB"[direction]) + ", entry " + std::to_string(number + 1) +
-                      ": stamp goes backwards");
-    floor = line.kind == BlockLine::BLOCK ? line.stamp + SYMBOL_TIMES_PER_BLOCK : line.stamp;
+    // Refuse block stamps that let symbol time stamps go backwards; link records take the later stamp themselves
+    if (line.kind == BlockLine::BLOCK) {
+      if (line.stamp < floor)
+        throw FileError("direction " + std::string(1, "AB"[direction]) + ", entry " + std::to_string(number + 1) +
+                        ": stamp goes backwards");
+      floor = line.stamp + SYMBOL_TIMES_PER_BLOCK - 1;
+    }
 
     switch (line.kind) {
       case BlockLine::BLOCK:
@@ -106,7 +108,7 @@ std::vector<Record> build_capture(const DirectionResult& a, const DirectionResul
   std::vector<Record> capture;
   capture.push_back(make_start(settings.window_start, effective_truncate(settings.truncate_bytes), settings.build_id));
   for (auto& record : merge_directions(in_window(a.records), in_window(b.records))) capture.push_back(std::move(record));
-  capture.push_back(make_end(window_end, 2, 0, 0));
+  capture.push_back(make_end(window_end, settings.end_info, 0, 0));
   return capture;
 }
 

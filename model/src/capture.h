@@ -22,6 +22,7 @@ struct CaptureSettings {
   bool window_end_given = false;
   uint64_t window_end = 0;
   uint32_t build_id = 0;
+  uint32_t end_info = 2;
 };
 
 // Register semantics: bits 1..0 ignored, above 4096 reads as 4096

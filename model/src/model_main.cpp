@@ -10,7 +10,7 @@
 using namespace analyzer;
 
 static int usage() {
-  std::cerr << "usage: model [--truncate BYTES] [--t0 STAMP] [--t1 STAMP] [--build-id ID] BLOCKS_A BLOCKS_B RECORDS\n"
+  std::cerr << "usage: model [--truncate BYTES] [--t0 STAMP] [--t1 STAMP] [--build-id ID] [--end-info BITS] BLOCKS_A BLOCKS_B RECORDS\n"
                "       model --decode RECORDS\n";
   return 2;
 }
@@ -36,7 +36,7 @@ static int decode(const std::string& path) {
 
 int main(int argc, char** argv) {
   try {
-    Options options(argc, argv, {"truncate", "t0", "t1", "build-id", "decode"}, {"help"});
+    Options options(argc, argv, {"truncate", "t0", "t1", "build-id", "end-info", "decode"}, {"help"});
     if (options.has("help")) return usage();
     if (options.has("decode")) return decode(options.text("decode"));
     if (options.positional().size() != 3) return usage();
@@ -52,6 +52,7 @@ int main(int argc, char** argv) {
     settings.window_end_given = options.has("t1");
     settings.window_end = options.number("t1", 0) & STAMP_MASK;
     settings.build_id = uint32_t(options.number("build-id", 0));
+    settings.end_info = uint32_t(options.number("end-info", 2));
     if (options.number("truncate", 256) > 4096)
       std::cerr << "model: truncation above 4096 bytes is taken as 4096\n";
 

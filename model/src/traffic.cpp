@@ -184,7 +184,8 @@ class Traffic {
   }
 
   void eieos() {
-    for (int i = 0; i < 15; ++i) symbol_time({SYM_EIE, SYM_EIE, SYM_EIE, SYM_EIE});
+    symbol_time({SYM_COM, SYM_COM, SYM_COM, SYM_COM});
+    for (int i = 0; i < 14; ++i) symbol_time({SYM_EIE, SYM_EIE, SYM_EIE, SYM_EIE});
     symbol_time({0x4A, 0x4A, 0x4A, 0x4A});
     count_busy(16);
     ++out_.ordered_sets;

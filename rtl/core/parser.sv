@@ -164,7 +164,12 @@ module parser
   logic [4:0][31:0]  lcrc_words;
   logic [4:0][31:0]  lcrc_term;
   logic [4:0][31:0]  dllp_bytes;
+  logic [4:0]        dllp_crc_good;
   logic [4:0]        dllp_good;
+  logic [4:0][31:0]  found_body_words;
+  logic [4:0][31:0]  found_dllp_words;
+  logic [4:0][11:0]  found_sequences;
+  logic [4:0][8:0]   found_lane0;
   block_payload_t    found_payload;
 
   for (genvar k = 0; k < 6; k++) begin : g_lane_code
@@ -208,19 +213,28 @@ module parser
     assign lcrc_words[k] = {symbol[34:27], symbol[25:18], symbol[16:9], symbol[7:0]};
     assign dllp_bytes[k] = {symbol[7:0], prior_lane3, prior_lane2, prior_lane1};
 
-    assign found_payload.body_words[k] = {prior_lane3, symbol[7:0], symbol[16:9], symbol[25:18]};
-    assign found_payload.dllp_words[k] = {prior_lane1, prior_lane2, prior_lane3, symbol[7:0]};
-    assign found_payload.sequences[k]  = {symbol[12:9], symbol[25:18]};
-    assign found_payload.lane0[k]      = symbol[8:0];
+    assign found_body_words[k] = {prior_lane3, symbol[7:0], symbol[16:9], symbol[25:18]};
+    assign found_dllp_words[k] = {prior_lane1, prior_lane2, prior_lane3, symbol[7:0]};
+    assign found_sequences[k]  = {symbol[12:9], symbol[25:18]};
+    assign found_lane0[k]      = symbol[8:0];
 
     crc_dllp u_crc_dllp (
       .bytes    (dllp_bytes[k]),
       .received ({symbol[25:18], symbol[16:9]}),
-      .good     (dllp_good[k])
+      .good     (dllp_crc_good[k])
     );
+
+    // Fail a DLLP with a K symbol among its bytes or CRC
+    assign dllp_good[k] = dllp_crc_good[k] && !launch_symbols[k][17] && !launch_symbols[k][26] &&
+                          !launch_symbols[k][35] && !symbol[8] && !symbol[17] && !symbol[26];
   end
 
-  assign found_payload.stamp     = launch_stamp;
+  // Fill the payload by whole members, because Icarus leaves per-index member drivers at z
+  assign found_payload.body_words = found_body_words;
+  assign found_payload.dllp_words = found_dllp_words;
+  assign found_payload.sequences  = found_sequences;
+  assign found_payload.lane0      = found_lane0;
+  assign found_payload.stamp      = launch_stamp;
   assign found_payload.dllp_good = dllp_good;
   assign found_payload.kbad      = found_kbad;
 
@@ -302,139 +316,171 @@ module parser
     end
   end
 
-  for (genvar p = 0; p < 5; p++) begin : g_element
-    localparam logic [4:0] FROM_P = 5'b11111 << p;
-    localparam int SKIP_FROM = p < 4 ? p + 2 : 5;
+  // Element that starts at symbol time p, given the codes of p and p + 1
+  function automatic element_t describe_element(
+    input int         p,
+    input logic       stp,
+    input logic       sdp,
+    input logic       com,
+    input logic       idle,
+    input logic       next_end,
+    input logic       next_skp,
+    input logic       next_eie,
+    input logic       next_idl,
+    input logic       next_fts,
+    input logic       next_data,
+    input logic [5:0] close,       // first close at or after p, [5] none
+    input logic [6:0] skip_end,    // first non-SKP lane 0 after the first SKP, [6] none
+    input logic [4:0] ends,
+    input logic [4:0] edbs
+  );
+    element_t     item;
+    logic [2:0]   kind;
+    logic [4:0]   span;
+    logic [4:0]   first;
+    logic [4:0]   last;
+    logic [6:0]   next;
+    logic         tlp;
+    logic         tlp_end;
+    logic [1:0]   tlp_close;
+    logic [3:0]   os_code;
+    frame_state_t exit_state;
+    logic [4:0]   from_p;
+    int           length;
 
-    always_comb begin
-      logic [2:0]   kind;
-      logic [4:0]   span;
-      logic [4:0]   first;
-      logic [4:0]   last;
-      logic [6:0]   next;
-      logic         tlp;
-      logic         tlp_end;
-      logic [1:0]   tlp_close;
-      logic [3:0]   os_code;
-      frame_state_t exit_state;
-      int           length;
+    kind       = ST_JUNK;
+    span       = '0;
+    first      = '0;
+    last       = '0;
+    next       = '0;
+    tlp        = 1'b0;
+    tlp_end    = 1'b0;
+    tlp_close  = CLOSE_CUT;
+    os_code    = 4'd0;
+    exit_state = STATE_FREE;
+    from_p     = 5'b11111 << p;
+    length     = 0;
 
-      kind       = ST_JUNK;
-      span       = '0;
-      first      = '0;
-      last       = '0;
-      next       = '0;
-      tlp        = 1'b0;
-      tlp_end    = 1'b0;
-      tlp_close  = CLOSE_CUT;
-      os_code    = 4'd0;
-      exit_state = STATE_FREE;
-      length     = 0;
-
-      if (decode_stp[p]) begin
-        // TLP, or junk when it would close inside the block it starts in after index 0
-        for (int k = 0; k < 5; k++) span[k] = FROM_P[k] && (|(close_from[p] >> k));
-        if (!close_from[p][5]) begin
-          next[5:1] = close_from[p][4:0];
-          if (p == 0) begin
-            kind    = ST_TLP;
-            first   = 5'b00001;
-            last    = close_from[p][4:0];
-            tlp     = 1'b1;
-            tlp_end = 1'b1;
-            if (|(close_from[p][4:0] & decode_end[4:0])) tlp_close = CLOSE_END;
-            if (|(close_from[p][4:0] & decode_edb[4:0])) tlp_close = CLOSE_EDB;
-          end else begin
-            kind  = ST_JUNK;
-            first = span;
-            last  = span;
-          end
+    if (stp) begin
+      // TLP, or junk when it would close inside the block it starts in after index 0
+      for (int k = 0; k < 5; k++) span[k] = from_p[k] && (|(close >> k));
+      if (!close[5]) begin
+        next[5:1] = close[4:0];
+        if (p == 0) begin
+          kind    = ST_TLP;
+          first   = 5'b00001;
+          last    = close[4:0];
+          tlp     = 1'b1;
+          tlp_end = 1'b1;
+          if (|(close[4:0] & ends)) tlp_close = CLOSE_END;
+          if (|(close[4:0] & edbs)) tlp_close = CLOSE_EDB;
         end else begin
-          kind     = ST_TLP;
-          first[p] = 1'b1;
-          tlp      = 1'b1;
-          next[6]  = 1'b1;
-          exit_state.mode = 5'd1 << MODE_TLP;
-          exit_state.tlp_start = 3'(p);
-        end
-      end else if (decode_sdp[p] && decode_end[p + 1]) begin
-        // DLLP with END two symbol times on
-        kind     = ST_DLLP;
-        first[p] = 1'b1;
-        span[p]  = 1'b1;
-        if (p < 4) begin
-          span = span | (5'b00010 << p);
-          last = 5'b00010 << p;
-          next = 7'b0000100 << p;
-        end else begin
-          next[6] = 1'b1;
-          exit_state.mode = 5'd1 << MODE_DLLP;
-        end
-      end else if (decode_com[p] && decode_skp[p + 1]) begin
-        // SKP ordered set, as long as lane 0 holds SKP
-        kind     = ST_SKP;
-        first[p] = 1'b1;
-        if (p < 4) begin
-          for (int k = 0; k < 5; k++) begin
-            span[k] = FROM_P[k] && (|(skip_end_from[SKIP_FROM] >> (k + 1)));
-            last[k] = FROM_P[k] && skip_end_from[SKIP_FROM][k + 1];
-          end
-          next = skip_end_from[SKIP_FROM];
-        end else begin
-          span[p] = 1'b1;
-          next[6] = 1'b1;
-        end
-        if (next[6]) exit_state.mode = 5'd1 << MODE_SKP;
-      end else if (decode_com[p] || decode_eie[p]) begin
-        // Ordered set of fixed length
-        if (decode_eie[p]) begin
-          os_code = OS_EIEOS;
-          length = 16;
-        end else if (decode_idl[p + 1]) begin
-          os_code = OS_EIOS;
-          length = 4;
-        end else if (decode_fts[p + 1]) begin
-          os_code = OS_FTS;
-          length = 4;
-        end else if (decode_data[p + 1]) begin
-          os_code = OS_TS1;
-          length = 16;
-        end else begin
-          os_code = OS_UNKNOWN;
-          length = 4;
-        end
-        kind     = ST_OS;
-        first[p] = 1'b1;
-        for (int k = 0; k < 5; k++) span[k] = k >= p && k < p + length;
-        if (p + length <= 5) begin
-          last[p + length - 1] = 1'b1;
-          next[p + length] = 1'b1;
-        end else begin
-          next[6] = 1'b1;
-          exit_state.mode = 5'd1 << MODE_OS;
-          exit_state.os_kind = os_code;
-          exit_state.os_remaining = 4'(p + length - 5);
+          first = span;
+          last  = span;
         end
       end else begin
-        // Idle or junk symbol time
-        kind = decode_idle[p] ? ST_IDLE : ST_JUNK;
-        first[p]    = 1'b1;
-        span[p]     = 1'b1;
-        last[p]     = 1'b1;
-        next[p + 1] = 1'b1;
+        kind     = ST_TLP;
+        first[p] = 1'b1;
+        tlp      = 1'b1;
+        next[6]  = 1'b1;
+        exit_state.mode      = 5'd1 << MODE_TLP;
+        exit_state.tlp_start = 3'(p);
+      end
+    end else if (sdp && next_end) begin
+      // DLLP with END two symbol times on
+      kind     = ST_DLLP;
+      first[p] = 1'b1;
+      span[p]  = 1'b1;
+      if (p < 4) begin
+        span = span | (5'b00010 << p);
+        last = 5'b00010 << p;
+        next = 7'b0000100 << p;
+      end else begin
+        next[6] = 1'b1;
+        exit_state.mode = 5'd1 << MODE_DLLP;
+      end
+    end else if (com && next_skp) begin
+      // SKP ordered set, up to five SKP symbol times
+      kind     = ST_SKP;
+      first[p] = 1'b1;
+      if (p < 4) begin
+        for (int k = 0; k < 5; k++) begin
+          span[k] = from_p[k] && (|(skip_end >> (k + 1)));
+          last[k] = from_p[k] && skip_end[k + 1];
+        end
+        next = skip_end;
+      end else begin
+        span[p] = 1'b1;
+        next[6] = 1'b1;
       end
 
-      element[p].kind       = kind;
-      element[p].span       = span;
-      element[p].first      = first;
-      element[p].last       = last;
-      element[p].next       = next;
-      element[p].tlp        = tlp;
-      element[p].tlp_end    = tlp_end;
-      element[p].tlp_close  = tlp_close;
-      element[p].os_kind    = os_code;
-      element[p].exit_state = exit_state;
+      // Allow the set up to p + 1 symbol times of the next block, which makes five SKPs
+      if (next[6]) begin
+        exit_state.mode         = 5'd1 << MODE_SKP;
+        exit_state.os_remaining = 4'(p + 1);
+      end
+    end else if (com) begin
+      // Ordered set of fixed length
+      if (next_eie) begin
+        os_code = OS_EIEOS;
+        length = 16;
+      end else if (next_idl) begin
+        os_code = OS_EIOS;
+        length = 4;
+      end else if (next_fts) begin
+        os_code = OS_FTS;
+        length = 4;
+      end else if (next_data) begin
+        os_code = OS_TS1;
+        length = 16;
+      end else begin
+        os_code = OS_UNKNOWN;
+        length = 4;
+      end
+      kind     = ST_OS;
+      first[p] = 1'b1;
+      for (int k = 0; k < 5; k++) span[k] = k >= p && k < p + length;
+      if (p + length <= 5) begin
+        last[p + length - 1] = 1'b1;
+        next[p + length] = 1'b1;
+      end else begin
+        next[6] = 1'b1;
+        exit_state.mode         = 5'd1 << MODE_OS;
+        exit_state.os_kind      = os_code;
+        exit_state.os_remaining = 4'(p + length - 5);
+      end
+    end else begin
+      // Idle or junk symbol time, a lone EIE included
+      kind        = idle ? ST_IDLE : ST_JUNK;
+      first[p]    = 1'b1;
+      span[p]     = 1'b1;
+      last[p]     = 1'b1;
+      next[p + 1] = 1'b1;
     end
+
+    item.kind       = kind;
+    item.span       = span;
+    item.first      = first;
+    item.last       = last;
+    item.next       = next;
+    item.tlp        = tlp;
+    item.tlp_end    = tlp_end;
+    item.tlp_close  = tlp_close;
+    item.os_kind    = os_code;
+    item.exit_state = exit_state;
+    return item;
+  endfunction
+
+  // Call the function from continuous assigns, because Icarus cannot narrow the sensitivity of an
+  // always_comb process to constant selects and says so for every one.
+  for (genvar p = 0; p < 5; p++) begin : g_element
+    localparam int SKIP_FROM = p < 4 ? p + 2 : 5;
+
+    assign element[p] = describe_element(p, decode_stp[p], decode_sdp[p], decode_com[p], decode_idle[p],
+                                         decode_end[p + 1], decode_skp[p + 1], decode_eie[p + 1],
+                                         decode_idl[p + 1], decode_fts[p + 1], decode_data[p + 1],
+                                         close_from[p], skip_end_from[SKIP_FROM],
+                                         decode_end[4:0], decode_edb[4:0]);
   end
 
   // Sum the terms from the back of the block
@@ -477,6 +523,13 @@ module parser
 
   frame_state_t [5:0] exit_from;   // [5] entry at the block end
   logic [4:0][4:0]    reach_from;  // element starts met from entry at p
+  logic [4:0]         item_past;   // the element runs past the block
+  logic [4:0]         item_full;   // the element ends at symbol time 4
+
+  for (genvar p = 0; p < 5; p++) begin : g_item_end
+    assign item_past[p] = element_item[p].next[6];
+    assign item_full[p] = element_item[p].next[5];
+  end
 
   always_comb begin
     exit_from[5] = STATE_FREE;
@@ -485,9 +538,9 @@ module parser
       frame_state_t exit_state;
       next          = element_item[p].next;
       exit_state    = element_item[p].exit_state;
-      exit_from[p]  = next[6] ? exit_state : '0;
+      exit_from[p]  = item_past[p] ? exit_state : '0;
       reach_from[p] = 5'b1 << p;
-      if (next[5]) exit_from[p] = STATE_FREE;
+      if (item_full[p]) exit_from[p] = STATE_FREE;
       for (int t = 0; t < 5; t++) begin
         if (t > p && next[t]) begin
           exit_from[p]  = exit_from[p] | exit_from[t];
@@ -540,6 +593,20 @@ module parser
   logic [4:0]   tlp_close_at;
   frame_state_t carried;
   frame_state_t next_state;
+  logic         state_tlp;
+  logic         state_dllp;
+  logic         state_os;
+  logic         state_skp;
+  logic [3:0]   state_remaining;
+  logic [6:0]   skip_limit;
+  logic         spanning;
+
+  assign state_tlp       = state.mode[MODE_TLP];
+  assign state_dllp      = state.mode[MODE_DLLP];
+  assign state_os        = state.mode[MODE_OS];
+  assign state_skp       = state.mode[MODE_SKP];
+  assign state_remaining = state.os_remaining;
+  assign skip_limit      = 7'b1 << state_remaining;
 
   always_comb begin
     logic [4:0] closing;
@@ -556,25 +623,28 @@ module parser
       end
     end
 
-    entry = 7'b0;
+    entry    = 7'b0;
+    spanning = 1'b0;
     case (1'b1)
-      state.mode[MODE_TLP]: begin
-        entry[6] = !found;
+      state_tlp: begin
+        spanning = !found;
         for (int q = 0; q < 5; q++) entry[q + 1] = tlp_close_at[q];
       end
-      state.mode[MODE_DLLP]: entry[1] = 1'b1;
-      state.mode[MODE_OS]: begin
-        for (int r = 1; r < 6; r++) entry[r] = state.os_remaining == 4'(r);
-        entry[6] = state.os_remaining > 4'd5;
+      state_dllp: entry[1] = 1'b1;
+      state_os: begin
+        for (int r = 1; r < 6; r++) entry[r] = state_remaining == 4'(r);
+        spanning = state_remaining > 4'd5;
       end
-      state.mode[MODE_SKP]: entry = chain_skip_end;
+      // Close a SKP ordered set at its first non-SKP or its fifth SKP, both one-hot
+      state_skp: entry = chain_skip_end < skip_limit ? chain_skip_end : skip_limit;
       default: entry[0] = 1'b1;
     endcase
+    entry[6] = spanning;
 
     carried = state;
-    carried.os_remaining = state.os_remaining - 4'd5;
+    carried.os_remaining = state_remaining - 4'd5;
 
-    next_state = entry[6] ? carried : '0;
+    next_state = spanning ? carried : '0;
     for (int t = 0; t < 6; t++)
       if (entry[t]) next_state = next_state | chain_exit[t];
   end
@@ -667,13 +737,35 @@ module parser
   logic              tlp_restart;      // a TLP starts at symbol time 0
   logic [4:0]        body_valid;
   logic [4:0]        lcrc_finish;
+  logic              entry_tlp;
+  logic              entry_dllp;
+  logic              entry_os;
+  logic              entry_skp;
+  logic              entry_spans;
+  logic [4:0]        entry_end_at;
+  logic              restart_tlp;
+  logic              restart_tlp_end;
+  logic [1:0]        restart_close;
+  logic [4:0]        restart_last;
+
+  // Split out the fields read below, because Icarus cannot narrow the sensitivity of constant selects
+  assign entry_tlp       = frame_entry_mode[MODE_TLP];
+  assign entry_dllp      = frame_entry_mode[MODE_DLLP];
+  assign entry_os        = frame_entry_mode[MODE_OS];
+  assign entry_skp       = frame_entry_mode[MODE_SKP];
+  assign entry_spans     = frame_entry[6];
+  assign entry_end_at    = frame_entry[5:1];
+  assign restart_tlp     = frame_reach[0] && frame_item[0].tlp;
+  assign restart_tlp_end = frame_item[0].tlp_end;
+  assign restart_close   = frame_item[0].tlp_close;
+  assign restart_last    = frame_item[0].last;
 
   always_comb begin
     entry_kind = ST_IDLE;
-    if (frame_entry_mode[MODE_TLP])  entry_kind = ST_TLP;
-    if (frame_entry_mode[MODE_DLLP]) entry_kind = ST_DLLP;
-    if (frame_entry_mode[MODE_OS])   entry_kind = ST_OS;
-    if (frame_entry_mode[MODE_SKP])  entry_kind = ST_SKP;
+    if (entry_tlp)  entry_kind = ST_TLP;
+    if (entry_dllp) entry_kind = ST_DLLP;
+    if (entry_os)   entry_kind = ST_OS;
+    if (entry_skp)  entry_kind = ST_SKP;
 
     for (int k = 0; k < 5; k++) begin
       entry_cover[k] = |(frame_entry >> (k + 1));
@@ -683,7 +775,7 @@ module parser
     // Merge the open element with the elements met in the block
     first      = '0;
     last       = entry_last;
-    tlp_cover  = frame_entry_mode[MODE_TLP] ? entry_cover : 5'b0;
+    tlp_cover  = entry_tlp ? entry_cover : 5'b0;
     tlp_first  = '0;
     for (int p = 0; p < 5; p++) begin
       if (frame_reach[p]) begin
@@ -700,15 +792,15 @@ module parser
     tlp_end     = 1'b0;
     tlp_end_at  = '0;
     tlp_close   = CLOSE_CUT;
-    tlp_restart = frame_reach[0] && frame_item[0].tlp;
-    if (frame_entry_mode[MODE_TLP] && !frame_entry[6]) begin
+    tlp_restart = restart_tlp;
+    if (entry_tlp && !entry_spans) begin
       tlp_end    = 1'b1;
-      tlp_end_at = frame_entry[5:1];
+      tlp_end_at = entry_end_at;
       tlp_close  = frame_entry_close;
-    end else if (tlp_restart && frame_item[0].tlp_end) begin
+    end else if (tlp_restart && restart_tlp_end) begin
       tlp_end    = 1'b1;
-      tlp_end_at = frame_item[0].last;
-      tlp_close  = frame_item[0].tlp_close;
+      tlp_end_at = restart_last;
+      tlp_close  = restart_close;
     end
 
     // A TLP closed by END, EDB or at the size limit has no body word in its last symbol time
@@ -716,13 +808,20 @@ module parser
     lcrc_finish = tlp_close == CLOSE_END || tlp_close == CLOSE_EDB ? tlp_end_at : 5'b0;
   end
 
-  for (genvar k = 0; k < 5; k++) begin : g_kind
-    always_comb begin
+  always_comb begin
+    for (int k = 0; k < 5; k++) begin
       kind[k]    = entry_cover[k] ? entry_kind : 3'd0;
-      os_kind[k] = entry_last[k] && frame_entry_mode[MODE_OS] ? frame_entry_os_kind : 4'd0;
-      for (int p = 0; p < 5; p++) begin
-        if (frame_reach[p] && frame_item[p].span[k]) kind[k] = kind[k] | frame_item[p].kind;
-        if (frame_reach[p] && frame_item[p].last[k]) os_kind[k] = os_kind[k] | frame_item[p].os_kind;
+      os_kind[k] = entry_last[k] && entry_os ? frame_entry_os_kind : 4'd0;
+    end
+
+    for (int p = 0; p < 5; p++) begin
+      logic [4:0] span;
+      logic [4:0] ends;
+      span = frame_reach[p] ? frame_item[p].span : 5'b0;
+      ends = frame_reach[p] ? frame_item[p].last : 5'b0;
+      for (int k = 0; k < 5; k++) begin
+        if (span[k]) kind[k] = kind[k] | frame_item[p].kind;
+        if (ends[k]) os_kind[k] = os_kind[k] | frame_item[p].os_kind;
       end
     end
   end
@@ -755,11 +854,12 @@ module parser
   logic [4:0][11:0] sequences;
   logic [2:0]  entry_words;
   logic [2:0]  restart_words;
-  logic [4:0]  restart_last;
+  logic [4:0]  payload_kbad;
+  logic [11:0] restart_sequence;
 
-  assign restart_last = frame_item[0].last;
-
-  assign sequences = frame_payload.sequences;
+  assign sequences        = frame_payload.sequences;
+  assign payload_kbad     = frame_payload.kbad;
+  assign restart_sequence = frame_payload.sequences[0];
 
   always_comb begin
     end_mask   = '0;
@@ -775,16 +875,16 @@ module parser
     for (int q = 0; q < 5; q++) begin
       if (frame_entry[q + 1]) entry_words = 3'(q) + 3'(frame_entry_close == CLOSE_CUT);
       if (restart_last[q] && q > 0)
-        restart_words = 3'(q) - 3'(frame_item[0].tlp_close != CLOSE_CUT);
+        restart_words = 3'(q) - 3'(restart_close != CLOSE_CUT);
     end
 
     if (tlp_restart) begin
       body_total     = 11'(restart_words);
-      framing_total  = |(frame_payload.kbad & end_mask);
-      sequence_total = frame_payload.sequences[0];
+      framing_total  = |(payload_kbad & end_mask);
+      sequence_total = restart_sequence;
     end else begin
       body_total     = body_count + 11'(entry_words);
-      framing_total  = framing_seen || |(frame_payload.kbad & end_mask);
+      framing_total  = framing_seen || |(payload_kbad & end_mask);
       sequence_total = tlp_sequence;
     end
   end

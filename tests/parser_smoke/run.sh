@@ -38,6 +38,16 @@ else
   failed=$((failed + 1))
 fi
 
+# Icarus warns with "sorry" where it simulates a construct only approximately
+echo "run.sh: iverilog messages"
+if grep -q "sorry" "$OUT/iverilog.log"; then
+  grep "sorry" "$OUT/iverilog.log" | sort | uniq -c
+  echo "run.sh: FAIL iverilog reports constructs it does not fully support"
+  failed=$((failed + 1))
+else
+  passed=$((passed + 1))
+fi
+
 echo "run.sh: verilator build"
 if ! verilator --cc --exe --build -j 4 -O2 -Wno-UNUSEDPARAM --top-module parser -Mdir "$OUT/obj" \
      -o parser_smoke $RTL "$ROOT/tests/parser_smoke/parser_smoke.cpp" > "$OUT/build.log" 2>&1; then
