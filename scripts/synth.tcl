@@ -5,13 +5,9 @@ set build $::env(BUILD)
 set top $::env(TOP)
 set rtl_files [split [string trim $::env(RTL_FILES)]]
 
-# Read the ECP5 primitives' simulation models only as black boxes
-set primitives [lsort [glob sim/primitives/*.sv]]
-set blackboxes {}
-foreach path $primitives {
-  lappend blackboxes --blackboxed-module [file rootname [file tail $path]]
-}
+# Take the ECP5 primitives from the Yosys cell library, not from the simulation models
+set cells [file normalize [file join [exec yosys-config --datdir] lattice cells_bb_ecp5.v]]
 
-read_slang {*}$rtl_files {*}$primitives --top $top {*}$blackboxes
+read_slang {*}$rtl_files -v $cells --top $top
 synth_ecp5 -top $top -nowidelut -json $build/synth/$top.json
 tee -o $build/synth/stat.txt stat

@@ -1,0 +1,25 @@
+#!/usr/bin/env bash
+# Place and route of the whole image for one seed
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+seed="${1:?seed}"
+build="${BUILD:-build}"
+out="$build/pnr/seed$seed"
+mkdir -p "$out"
+
+# Place and route on the committed constraints, no allow-fail options
+echo "pnr: seed $seed, log in $out/nextpnr.log"
+start=$(date +%s)
+status=0
+nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
+  --json "$build/synth/analyzer_top.json" --lpf constraints/analyzer_top.lpf \
+  --seed "$seed" --placer static \
+  --report "$out/report.json" --write "$out/placed.json" --textcfg "$out/analyzer_top.config" \
+  --log "$out/nextpnr.log" || status=$?
+echo "pnr: nextpnr exit $status after $(( $(date +%s) - start )) s"
+
+# Summarize figures and draw the placement
+python3 scripts/pnr_summary.py "$out" | tee "$out/summary.md"
+[ -f "$out/placed.json" ] && python3 scripts/placement_png.py "$out/placed.json" "$out/placement.png"
+exit $status

@@ -1,0 +1,236 @@
+#!/usr/bin/env bash
+# Top-level testbench against the reference model
+#
+# Usage: tests/top/run.sh [case ...]   (default: every case in tests/cases/top/cases.txt)
+
+set -u
+
+ROOT=$(cd "$(dirname "$0")/../.." && pwd)
+OUT=$ROOT/build/top
+CASES=$ROOT/tests/cases/top/cases.txt
+JOBS=${JOBS:-12}
+SIM_TIMEOUT=${SIM_TIMEOUT:-420}
+LINK_SLACK=256
+
+cd "$ROOT" || exit 1
+mkdir -p "$OUT"
+rm -f "$OUT"/result_*
+
+PASSED=0
+FAILED=0
+
+record() {
+  if [ "$2" -eq 0 ]; then
+    PASSED=$((PASSED + 1))
+    echo "run.sh: pass: $1"
+  else
+    FAILED=$((FAILED + 1))
+    echo "run.sh: FAIL: $1"
+  fi
+}
+
+# Fail at once on a missing tool
+for tool in verilator python3 make timeout; do
+  if ! command -v "$tool" > /dev/null; then
+    record "$tool present" 1
+    echo "$PASSED passed, $FAILED failed"
+    exit 1
+  fi
+done
+
+# Packages first, then every other RTL file, so that units added later are picked up
+PACKAGES="rtl/common/analyzer_pkg.sv rtl/core/crc_base_pkg.sv"
+RTL="$PACKAGES $(ls rtl/*/*.sv | grep -v -x -F "$(echo $PACKAGES | tr ' ' '\n')" | tr '\n' ' ')"
+MODELS="sim/primitives/EHXPLLL.sv sim/primitives/ECLKSYNCB.sv sim/primitives/CLKDIVF.sv
+        sim/primitives/IDDR71B.sv sim/primitives/IDDRX1F.sv sim/primitives/ODDRX1F.sv
+        sim/models/frontend_model.sv sim/models/sdram_model.sv sim/models/usb_host_model.sv"
+
+# Check that every listed source exists
+missing=0
+for file in $RTL $MODELS tests/top/tb_top.sv tests/top/top_check.py "$CASES"; do
+  [ -f "$file" ] || { echo "run.sh: missing $file"; missing=1; }
+done
+record "sources present" $missing
+[ $missing -eq 0 ] || { echo "$PASSED passed, $FAILED failed"; exit 1; }
+
+# Build the model tools
+echo "run.sh: building the reference model"
+make -C model BUILD="$OUT/model" > "$OUT/model_build.log" 2>&1
+status=$?
+[ $status -eq 0 ] || tail -20 "$OUT/model_build.log"
+record "model tools build" $status
+BIN=$OUT/model/bin
+
+# Build the testbench: full staging, and a small staging for the burst case
+build() {
+  local name=$1
+  shift
+  verilator --binary --timing -j 7 --timescale 1ns/1fs -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+    --top-module tb_top -CFLAGS -O1 -Mdir "$OUT/obj_$name" -o tb_top "$@" $RTL $MODELS tests/top/tb_top.sv \
+    > "$OUT/build_$name.log" 2>&1 || { grep "%Error" "$OUT/build_$name.log" | head -20; return 1; }
+}
+
+echo "run.sh: building the testbench"
+build default & default_job=$!
+build staging -GSTAGING_ROWS=192 & staging_job=$!
+wait $default_job
+record "verilator build, 3,072 staging rows" $?
+wait $staging_job
+record "verilator build, 192 staging rows" $?
+
+# Run one case from generation to the trace check
+run_case() {
+  local name=$1 build=$2 gen_options=$3 cut=$4 plusargs=$5 figure_options=$6
+  local dir=$OUT/cases/$name
+  local log=$dir/case.log
+  local failures=0
+  local started=$SECONDS
+  rm -rf "$dir"
+  mkdir -p "$dir"
+
+  step() {
+    local what=$1
+    shift
+    if "$@" >> "$log" 2>&1; then
+      echo "[$name] step passed: $what"
+    else
+      echo "[$name] step FAILED: $what"
+      failures=$((failures + 1))
+    fi
+  }
+
+  # Generate the streams
+  step "gen $gen_options" "$BIN/gen" $gen_options --prefix "$dir/gen"
+  if [ "$cut" != "-" ]; then
+    step "clock stop in a TLP ($cut)" python3 tests/top/top_check.py cut --logical "$dir/gen_a.logical" \
+      --wire "$dir/gen_a.wire" --fraction "${cut%,*}" --length "${cut#*,}"
+  fi
+
+  # Simulate, passing progress lines through
+  echo "[$name] simulating"
+  (cd "$dir" && timeout "$SIM_TIMEOUT" "$OUT/obj_$build/tb_top" +case="$name" \
+      +wire_a=gen_a.wire +wire_b=gen_b.wire $plusargs) > "$dir/sim.log" 2>&1 &
+  local sim=$!
+  tail -n +1 -f --pid=$sim "$dir/sim.log" 2>/dev/null | grep --line-buffered -E "^\[$name\] ([0-9.]+ us|FAIL|figures|at the time-out)"
+  wait $sim
+  local sim_status=$?
+  local summary
+  summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$dir/sim.log" | tail -1)
+  if [ $sim_status -eq 0 ] && [ "${summary#* passed, }" = "0 failed" ]; then
+    echo "[$name] step passed: simulation ($summary)"
+  else
+    echo "[$name] step FAILED: simulation, exit $sim_status, ${summary:-no summary line}"
+    failures=$((failures + 1))
+  fi
+
+  # Model the captured blocks and compare the trace
+  if [ -s "$dir/trace.txt" ]; then
+    step "window and model inputs" python3 tests/top/top_check.py prepare --blocks-a "$dir/blocks_a.txt" \
+      --blocks-b "$dir/blocks_b.txt" --model-a "$dir/model_a.txt" --model-b "$dir/model_b.txt" \
+      --trace "$dir/trace.txt" --window "$dir/window.txt"
+    local t0 t1 truncate
+    read -r t0 t1 < "$dir/window.txt" 2>/dev/null || { t0=0; t1=0; }
+    truncate=$(echo "$plusargs" | grep -o '+truncate=[0-9]*' | cut -d= -f2)
+    step "model" "$BIN/model" --t0 "$t0" --t1 "$t1" --truncate "${truncate:-256}" --build-id 0x7e570001 \
+      "$dir/model_a.txt" "$dir/model_b.txt" "$dir/model.txt"
+    "$BIN/check" --link-slack $LINK_SLACK "$dir/trace.txt" "$dir/model.txt" > "$dir/check.log" 2>&1
+    local check_status=$?
+    cat "$dir/check.log" >> "$log"
+    if [ $check_status -eq 0 ]; then
+      echo "[$name] step passed: check, $(tail -1 "$dir/check.log")"
+    else
+      echo "[$name] step FAILED: check, $(tail -1 "$dir/check.log")"
+      grep "^FAIL" "$dir/check.log" | head -8 | sed "s/^/[$name]   /" | cut -c1-220
+      failures=$((failures + 1))
+    fi
+  else
+    echo "[$name] step FAILED: no trace was read back"
+    failures=$((failures + 1))
+  fi
+
+  # Compare the received blocks with the logical streams
+  python3 tests/top/top_check.py logical --direction A "$dir/gen_a.logical" "$dir/blocks_a.txt" \
+    --direction B "$dir/gen_b.logical" "$dir/blocks_b.txt" > "$dir/logical.log" 2>&1
+  if [ $? -eq 0 ]; then
+    echo "[$name] step passed: blocks against the logical streams"
+  else
+    echo "[$name] step FAILED: blocks against the logical streams"
+    grep "FAIL" "$dir/logical.log" | head -4 | sed "s/^/[$name]   /"
+    failures=$((failures + 1))
+  fi
+
+  # Report the figures and the case's own expectations
+  local length
+  length=$(sed -n "s/^\[$name\] TRACE_LENGTH \([0-9]*\) words.*/\1/p" "$dir/sim.log")
+  if [ -s "$dir/trace.txt" ]; then
+    python3 tests/top/top_check.py figures --trace "$dir/trace.txt" ${length:+--trace-length $length} \
+      $figure_options > "$dir/figures.log" 2>&1
+    local figure_status=$?
+    grep "^figures: [a-z0-9]" "$dir/figures.log" | grep -v "pass:" | sed "s/^/[$name] /"
+    grep "FAIL" "$dir/figures.log" | sed "s/^/[$name] /"
+    if [ $figure_status -eq 0 ]; then
+      echo "[$name] step passed: case expectations"
+    else
+      echo "[$name] step FAILED: case expectations"
+      failures=$((failures + 1))
+    fi
+  fi
+
+  echo "[$name] $((SECONDS - started)) s, $failures failed steps"
+  echo $failures > "$OUT/result_$name"
+}
+
+# Read the case list
+names=()
+declare -A settings
+while IFS='|' read -r name build gen cut plusargs figure_options; do
+  name=$(echo "$name" | xargs)
+  [ -z "$name" ] || [ "${name:0:1}" = "#" ] && continue
+  if [ $# -gt 0 ] && [[ " $* " != *" $name "* ]]; then
+    continue
+  fi
+  names+=("$name")
+  settings[$name]="$(echo "$build" | xargs)|$(echo "$gen" | xargs)|$(echo "$cut" | xargs)|$(echo "$plusargs" | xargs)|$(echo "$figure_options" | xargs)"
+done < "$CASES"
+record "case list read, ${#names[@]} cases" $([ ${#names[@]} -gt 0 ]; echo $?)
+
+# Run the cases in parallel
+running=0
+for name in "${names[@]}"; do
+  IFS='|' read -r build gen cut plusargs figure_options <<< "${settings[$name]}"
+  echo "run.sh: starting $name"
+  run_case "$name" "$build" "$gen" "$cut" "$plusargs" "$figure_options" &
+  running=$((running + 1))
+  if [ $running -ge "$JOBS" ]; then
+    wait -n
+    running=$((running - 1))
+  fi
+done
+wait
+
+for name in "${names[@]}"; do
+  result=$(cat "$OUT/result_$name" 2>/dev/null || echo missing)
+  record "case $name" $([ "$result" = 0 ]; echo $?)
+done
+
+# Show once that the checks pass good inputs and catch a changed stamp and a changed symbol
+self_test() {
+  local dir=$OUT/cases/${names[0]} bad=$OUT/self_test
+  mkdir -p "$bad"
+  [ -s "$dir/model.txt" ] && [ -s "$dir/gen_a.blocks" ] || return 1
+  python3 tests/top/top_check.py corrupt --records "$dir/model.txt" --bad-records "$bad/trace.txt" \
+    --blocks "$dir/gen_a.blocks" --bad-blocks "$bad/blocks_a.txt" > "$bad/corrupt.log" 2>&1 &&
+  "$BIN/check" "$dir/model.txt" "$dir/model.txt" > "$bad/check_good.log" 2>&1 &&
+  ! "$BIN/check" "$bad/trace.txt" "$dir/model.txt" > "$bad/check_bad.log" 2>&1 &&
+  grep -q "^FAIL record" "$bad/check_bad.log" &&
+  python3 tests/top/top_check.py logical --direction A "$dir/gen_a.logical" "$dir/gen_a.blocks" \
+    > "$bad/logical_good.log" 2>&1 &&
+  ! python3 tests/top/top_check.py logical --direction A "$dir/gen_a.logical" "$bad/blocks_a.txt" \
+    > "$bad/logical_bad.log" 2>&1
+}
+echo "run.sh: checker self-test"
+self_test
+record "checks pass good inputs and reject a changed stamp and a changed symbol" $?
+
+echo "$PASSED passed, $FAILED failed"
+[ "$FAILED" -eq 0 ]
