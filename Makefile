@@ -18,7 +18,7 @@ all: ci
 
 # Steps run by continuous integration
 ci:
-	python3 scripts/run_tests.py lint model-test unit formal sim synth pack
+	python3 scripts/run_tests.py lint model-test unit formal sim synth pack mutation
 
 lint:
 	@mkdir -p $(BUILD)/lint

@@ -2,6 +2,8 @@
 # Pin constraint checker
 
 import argparse
+import subprocess
+import tempfile
 import json
 import re
 import sys
@@ -271,6 +273,26 @@ def main():
         elif abs(frequency[clock] - mhz) > 0.001:
             problems.append(f"{clock} at {frequency[clock]} MHz, expected {mhz}")
     result("FREQUENCY on every input clock", problems)
+
+    # Check the constraints match a fresh run of the pin plan generator
+    problems = []
+    with tempfile.TemporaryDirectory() as scratch:
+        fresh_lpf = Path(scratch) / "plan.lpf"
+        run = subprocess.run([sys.executable, str(REPO / "scripts" / "pinplan.py"), "--iodb", args.iodb,
+                              "--ports", args.ports, "--lpf", str(fresh_lpf), "--table", str(Path(scratch) / "t.rst")],
+                             capture_output=True, text=True)
+        if run.returncode != 0 or not fresh_lpf.exists():
+            problems.append(f"pinplan.py failed: {run.stderr.strip()[-200:]}")
+        else:
+            planned, planned_iobuf, _, _ = parse_lpf(str(fresh_lpf))
+            planned_sites = dict(planned)
+            for port, site in locate:
+                if planned_sites.get(port) != site:
+                    problems.append(f"{port} on {site}, the plan puts it on {planned_sites.get(port)}")
+            for port, settings in iobuf.items():
+                if planned_iobuf.get(port) != settings:
+                    problems.append(f"{port} settings {settings}, the plan has {planned_iobuf.get(port)}")
+    result("constraints match the pin plan generator", problems)
 
     finish()
 

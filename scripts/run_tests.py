@@ -32,6 +32,7 @@ STEPS = {
     "sim": [["bash", "tests/top/run.sh"]],
     "synth": [["make", "synth"], ["python3", "scripts/check_synth.py", f"{BUILD}/synth/yosys.log"]],
     "pack": [["make", "pack"]],
+    "mutation": [["bash", "tests/mutation/run.sh"]],
 }
 
 AFTER = {"pack": "synth"}

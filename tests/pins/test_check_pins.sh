@@ -37,6 +37,10 @@ expect "missing pin" fail --lpf "$work/missing.lpf"
 sed 's/LOCATE COMP "a_clk_p" SITE "W2"/LOCATE COMP "a_clk_p" SITE "P4"/' "$lpf" > "$work/clock.lpf"
 expect "forwarded clock off PLL input" fail --lpf "$work/clock.lpf"
 
+# Swap two pins within one bus
+sed 's/LOCATE COMP "sd1_addr\[5\]" SITE "D19"/LOCATE COMP "sd1_addr[5]" SITE "B17"/; s/LOCATE COMP "sd1_addr\[10\]" SITE "B17"/LOCATE COMP "sd1_addr[10]" SITE "D19"/' "$lpf" > "$work/swap.lpf"
+expect "two pins of a bus swapped" fail --lpf "$work/swap.lpf"
+
 # Put an LVDS pair on its complement pin
 sed 's/LOCATE COMP "b_data_p\[3\]" SITE "P25"/LOCATE COMP "b_data_p[3]" SITE "P26"/' "$lpf" > "$work/complement.lpf"
 expect "LVDS on complement pin" fail --lpf "$work/complement.lpf"
