@@ -1,0 +1,122 @@
+// Link down and recovery sequencer
+module link_sequencer #(
+  // Covers the stamp path: synchronizer age less STAMP_LATENCY, bound, and block latency to the compressor
+  parameter int LAG = 128
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        pll_locked,
+  input  logic        clock_active,
+  input  logic        pattern_mismatch,
+  input  logic        frontend_lock,
+  input  logic        aligned,
+  input  logic        block_available,
+  input  logic [47:0] timebase,
+  output logic [47:0] lagged_timebase,
+  output logic        word_reset_request,
+  output logic        parser_flush,
+  output logic        link_up,
+  output logic        event_valid,
+  output logic        event_is_up,
+  output logic [4:0]  event_cause,
+  output logic [47:0] event_stamp,
+  input  logic        event_done
+);
+
+  localparam int SETTLE_CYCLES = 16;
+  localparam int DRAIN_CYCLES  = 1024;
+
+  typedef enum logic [2:0] {
+    WAIT_LOCK, WAIT_ALIGN, UP_EVENT, UP, DRAIN, DOWN_EVENT
+  } state_t;
+
+  state_t      state;
+  logic [10:0] wait_count;
+  logic [4:0]  loss;
+
+  // Lag the timebase
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) lagged_timebase <= '0;
+    else        lagged_timebase <= (timebase > 48'(LAG)) ? timebase - 48'(LAG) : '0;
+  end
+
+  // Cause bits as the link-down record carries them
+  assign loss = {!frontend_lock, 1'b0, pattern_mismatch, !clock_active, !pll_locked};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state              <= WAIT_LOCK;
+      wait_count         <= '0;
+      word_reset_request <= 1'b1;
+      parser_flush       <= 1'b0;
+      link_up            <= 1'b0;
+      event_valid        <= 1'b0;
+      event_is_up        <= 1'b0;
+      event_cause        <= '0;
+      event_stamp        <= '0;
+    end else begin
+      parser_flush <= 1'b0;
+      case (state)
+        WAIT_LOCK: begin
+          word_reset_request <= 1'b1;
+          if (!pll_locked)                    wait_count <= '0;
+          else if (wait_count != 11'(SETTLE_CYCLES)) wait_count <= wait_count + 11'd1;
+          else begin
+            word_reset_request <= 1'b0;
+            state              <= WAIT_ALIGN;
+          end
+        end
+
+        WAIT_ALIGN: begin
+          if (!pll_locked) begin
+            word_reset_request <= 1'b1;
+            wait_count         <= '0;
+            state              <= WAIT_LOCK;
+          end else if (aligned && frontend_lock) begin
+            event_valid <= 1'b1;
+            event_is_up <= 1'b1;
+            event_cause <= '0;
+            event_stamp <= lagged_timebase;
+            state       <= UP_EVENT;
+          end
+        end
+
+        UP_EVENT: if (event_done) begin
+          event_valid <= 1'b0;
+          link_up     <= 1'b1;
+          state       <= UP;
+        end
+
+        UP: if (loss != 0) begin
+          event_cause <= loss;
+          event_stamp <= lagged_timebase;
+          wait_count  <= '0;
+          state       <= DRAIN;
+        end
+
+        // Let the parser empty the input FIFO, then close what is open
+        DRAIN: begin
+          wait_count <= wait_count + 11'd1;
+          if (!block_available || wait_count == 11'(DRAIN_CYCLES)) begin
+            parser_flush       <= 1'b1;
+            link_up            <= 1'b0;
+            word_reset_request <= 1'b1;
+            event_is_up        <= 1'b0;
+            state              <= DOWN_EVENT;
+          end
+        end
+
+        // Ask for the record once the flush is on its way
+        default: begin
+          event_valid <= 1'b1;
+          if (event_valid && event_done) begin
+            event_valid <= 1'b0;
+            wait_count  <= '0;
+            state       <= WAIT_LOCK;
+          end
+        end
+      endcase
+    end
+  end
+
+endmodule

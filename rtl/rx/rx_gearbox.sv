@@ -1,0 +1,92 @@
+// Gearbox to blocks of five symbol times
+module rx_gearbox (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         enable,
+  input  logic [1:0]   count,
+  input  logic [107:0] symbol_time,   // slot k at 36*k
+  input  logic [143:0] stamp,         // slot k at 48*k
+  output logic         block_write,
+  output logic [227:0] block
+);
+
+  // Symbol time j of the block being filled sits in entry j. The slots that
+  // overflow into the next block wrap round into entries 0 and 1.
+  logic [179:0] held;
+  logic [2:0]   held_count;
+  logic [47:0]  held_stamp;
+
+  logic [1:0]   taken;
+  logic [2:0]   total;
+  logic         complete;
+  logic [2:0]   next_count;
+
+  assign taken      = enable ? count : 2'd0;
+  assign total      = held_count + 3'(taken);
+  assign complete   = total >= 3'd5;
+  assign next_count = complete ? total - 3'd5 : total;
+
+  // Decode each entry's slot a cycle ahead from the next fill point, so that
+  // the per-bit muxes see registered selects
+  logic [14:0] entry_slot;    // entry j at 3*j, (j - held_count) mod 5
+  logic [4:0]  below_fill;
+
+  function automatic logic [2:0] slot_of(input logic [2:0] entry, input logic [2:0] fill);
+    return (entry >= fill) ? entry - fill : entry + 3'd5 - fill;
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int j = 0; j < 5; j++) entry_slot[3*j +: 3] <= 3'(j);
+      below_fill <= '0;
+    end else begin
+      for (int j = 0; j < 5; j++) begin
+        entry_slot[3*j +: 3] <= slot_of(3'(j), next_count);
+        below_fill[j]        <= 3'(j) < next_count;
+      end
+    end
+  end
+
+  // Pick each entry's slot a bit column at a time. A part-select at a
+  // multiple of 36 would synthesize into a barrel shifter.
+  logic [4:0]   write_entry;
+  logic [179:0] written;
+  logic [179:0] filled;
+
+  always_comb begin
+    for (int j = 0; j < 5; j++) begin
+      write_entry[j] = entry_slot[3*j +: 3] < {1'b0, taken};
+      for (int b = 0; b < 36; b++) begin
+        logic [3:0] column;
+        column             = {1'b0, symbol_time[72 + b], symbol_time[36 + b], symbol_time[b]};
+        written[36*j + b]  = column[entry_slot[3*j +: 2]];
+
+        // Complete the block from the new slots at and above the fill point
+        filled[36*j + b] = below_fill[j] ? held[36*j + b] : written[36*j + b];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held        <= '0;
+      held_count  <= '0;
+      held_stamp  <= '0;
+      block_write <= 1'b0;
+      block       <= '0;
+    end else begin
+      for (int j = 0; j < 5; j++)
+        if (write_entry[j]) held[36*j +: 36] <= written[36*j +: 36];
+
+      held_count  <= next_count;
+      block_write <= complete;
+      if (complete) begin
+        block      <= {filled, (held_count != 3'd0) ? held_stamp : stamp[47:0]};
+        held_stamp <= (held_count == 3'd4) ? stamp[95:48] : (held_count == 3'd3) ? stamp[143:96] : stamp[47:0];
+      end else if (held_count == 3'd0) begin
+        held_stamp <= stamp[47:0];
+      end
+    end
+  end
+
+endmodule

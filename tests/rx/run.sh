@@ -1,0 +1,128 @@
+#!/usr/bin/env bash
+# Receive direction tests
+#
+# Usage: tests/rx/run.sh [verilator|icarus|all]   (default all)
+
+set -u
+
+ROOT=$(cd "$(dirname "$0")/../.." && pwd)
+CASES=$ROOT/tests/cases/rx
+OUT=${RX_BUILD:-$ROOT/build/rx}
+SIMULATORS=${1:-all}
+[ "$SIMULATORS" = all ] && SIMULATORS="verilator icarus"
+
+PASSED=0
+FAILED=0
+
+step() {
+  local name=$1
+  shift
+  echo "run.sh: $name"
+  if "$@"; then
+    PASSED=$((PASSED + 1))
+    echo "run.sh: pass: $name"
+  else
+    FAILED=$((FAILED + 1))
+    echo "run.sh: FAIL: $name"
+  fi
+}
+
+RTL="rtl/common/analyzer_pkg.sv rtl/common/sync_bits.sv rtl/common/reset_sync.sv
+     rtl/common/sdp_ram.sv rtl/common/async_fifo.sv
+     rtl/rx/rx_phy.sv rtl/rx/rx_word_align.sv rtl/rx/rx_descrambler.sv rtl/rx/rx_lane_delay.sv
+     rtl/rx/rx_deskew.sv rtl/rx/rx_stamp.sv rtl/rx/rx_gearbox.sv rtl/rx/rx_direction.sv
+     rtl/core/timebase.sv rtl/core/link_sequencer.sv"
+MODELS="sim/primitives/EHXPLLL.sv sim/primitives/ECLKSYNCB.sv sim/primitives/CLKDIVF.sv
+        sim/primitives/IDDR71B.sv sim/models/frontend_model.sv"
+
+mkdir -p "$OUT"
+cd "$ROOT" || exit 1
+
+# Check the committed cases against the generator
+regenerate() {
+  mkdir -p "$OUT/cases" &&
+  python3 tests/rx/make_case.py --logical "$OUT/cases/logical_skew.txt" \
+    --wire "$OUT/cases/wire_skew_a.txt:3,4,5,6" --wire "$OUT/cases/wire_skew_b.txt:3,2,1,0" &&
+  python3 tests/rx/make_case.py --seed 2 --segments 2 --training 40 --traffic 800 \
+    --logical "$OUT/cases/logical_stop.txt" \
+    --wire "$OUT/cases/wire_stop_a.txt:3,4,5,6" --wire "$OUT/cases/wire_stop_b.txt:3,2,1,0" &&
+  for file in "$OUT"/cases/*.txt; do
+    cmp "$file" "$CASES/$(basename "$file")" || return 1
+  done
+}
+step "cases match make_case.py" regenerate
+
+# Lint the RTL alone
+lint() {
+  verilator --lint-only -Wall --top-module rx_direction tests/rx/lint.vlt \
+    $(echo $RTL | tr ' ' '\n' | grep -v rtl/core) $(echo $MODELS | tr ' ' '\n' | grep primitives) \
+    --timing --timescale 1ns/1fs > "$OUT/lint.log" 2>&1
+  local status=${PIPESTATUS[0]}
+  cat "$OUT/lint.log"
+  [ "$status" -eq 0 ] && ! grep -q "%Warning\|%Error" "$OUT/lint.log"
+}
+
+lint_core() {
+  verilator --lint-only -Wall --top-module link_sequencer rtl/core/link_sequencer.sv &&
+  verilator --lint-only -Wall --top-module timebase rtl/core/timebase.sv
+}
+
+build_verilator() {
+  verilator --binary --timing -j 0 --timescale 1ns/1fs -Wno-fatal --top-module tb_rx \
+    -Mdir "$OUT/verilator" -o tb_rx $MODELS $RTL tests/rx/tb_rx.sv > "$OUT/verilator_build.log" 2>&1 ||
+    { tail -20 "$OUT/verilator_build.log"; return 1; }
+}
+
+build_icarus() {
+  iverilog -g2012 -s tb_rx -o "$OUT/icarus/tb_rx.vvp" $MODELS $RTL tests/rx/tb_rx.sv \
+    > "$OUT/icarus_build.log" 2>&1 || { tail -20 "$OUT/icarus_build.log"; return 1; }
+  cat "$OUT/icarus_build.log"
+  ! grep -qi "warning\|sorry" "$OUT/icarus_build.log"
+}
+
+# Run one case and check its blocks
+run_case() {
+  local simulator=$1 name=$2 expect_down=$3 timeout=$4
+  local dir=$OUT/$simulator/$name
+  local command
+  mkdir -p "$dir"
+  rm -f "$dir"/blocks_?.txt "$dir"/time_?.txt
+  if [ "$simulator" = verilator ]; then
+    command=("$OUT/verilator/tb_rx")
+  else
+    command=(vvp -n "$OUT/icarus/tb_rx.vvp")
+  fi
+  (cd "$dir" && timeout "$timeout" "${command[@]}" \
+      +wire_a="$CASES/wire_${name}_a.txt" +wire_b="$CASES/wire_${name}_b.txt" \
+      +time_a=time_a.txt +time_b=time_b.txt +blocks_a=blocks_a.txt +blocks_b=blocks_b.txt \
+      +word_ppm_a=100 +link_ppm_a=300 +word_ppm_b=-100 +link_ppm_b=-300 +core_ppm=50 \
+      +expect_down="$expect_down" +timeout_us=60) 2>&1 | tee "$dir/sim.log" | grep -v "blocks at"
+  [ "${PIPESTATUS[0]}" -eq 0 ] && grep "^[0-9]* passed, [0-9]* failed$" "$dir/sim.log" | tail -1 | grep -q " 0 failed$"
+}
+
+check_case() {
+  local simulator=$1 name=$2
+  local dir=$OUT/$simulator/$name
+  python3 tests/rx/check_blocks.py --logical "$CASES/logical_${name}.txt" \
+    "A:$CASES/wire_${name}_a.txt:$dir/time_a.txt:$dir/blocks_a.txt" \
+    "B:$CASES/wire_${name}_b.txt:$dir/time_b.txt:$dir/blocks_b.txt"
+}
+
+step "lint rx_direction with the primitive models" lint
+step "lint timebase and link_sequencer" lint_core
+
+for simulator in $SIMULATORS; do
+  mkdir -p "$OUT/$simulator"
+  if ! command -v "$([ "$simulator" = verilator ] && echo verilator || echo iverilog)" > /dev/null; then
+    step "$simulator present" false
+    continue
+  fi
+  step "$simulator build" "build_$simulator"
+  step "$simulator skew case simulation" run_case "$simulator" skew 0 1200
+  step "$simulator skew case blocks" check_case "$simulator" skew
+  step "$simulator clock-stop case simulation" run_case "$simulator" stop 1 1200
+  step "$simulator clock-stop case blocks" check_case "$simulator" stop
+done
+
+echo "$PASSED passed, $FAILED failed"
+[ "$FAILED" -eq 0 ]

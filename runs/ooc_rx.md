@@ -1,0 +1,52 @@
+# Receive direction, out-of-context timing
+
+The word domain of `rx_direction` was placed and routed alone at 114 MHz, which is the 85.714 MHz word clock plus a third. The PHY primitives cannot be placed without pins, so `tests/rx/ooc_phy_stub.sv` replaces `rx_phy`. The stub clocks the word domain from the `clk_p` port and fills the word from shift registers on the data pins. Everything else is the real RTL, including the input FIFO and the core-side synchronizers.
+
+```
+tests/rx/ooc.sh
+  yosys: read_slang <rtl> --top rx_direction; synth_ecp5 -top rx_direction
+  nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --freq 114 --placer static --seed 1
+```
+
+Runs 1 to 3 used the default placer. From run 4 on, the script asks for the static placer, and run 4 is run 3's RTL placed that way, as the reference for the changes after it.
+
+## Results
+
+LUT4 is the synthesis count of LUT4 cells plus two per CCU2C carry cell. TRELLIS_COMB is the count that nextpnr reports after packing.
+
+| Run | Change | Word clock (clk_p) | core_clk | LUT4 | TRELLIS_COMB | FF | DP16KD |
+|---|---|---|---|---|---|---|---|
+| 1 | first version | 46.00 MHz | 78.38 MHz | 4,202 | | | 7 |
+| 2 | deskew window position as a 4-bit count | 61.17 MHz | 77.20 MHz | 4,956 | | | 7 |
+| 3 | closed window registered before the delay compare | 101.10 MHz | 107.25 MHz | 5,308 | 5,410 | 2,238 | 7 |
+| 4 | run 3 with the static placer | 103.22 MHz | 183.86 MHz | 5,326 | 5,424 | 2,255 | 7 |
+| 5 | deskew, gearbox and stamp counter rewritten (below) | 103.12 MHz | 155.79 MHz | 5,123 | 5,197 | 2,531 | 7 |
+| 6 | descrambler symbols classified a cycle ahead | 129.85 MHz | 186.88 MHz | 4,414 | 4,488 | 2,715 | 7 |
+
+Run 6 meets 114 MHz on both clocks, with 14% of margin on the word clock, and uses 17% fewer LUT4 than run 4.
+
+## Limiting paths and changes
+
+In run 4 the worst word-domain path ran from the word register through the slot count into the 48-bit stamp adder (`rx_stamp`), with 3.2 ns of its 9.7 ns in two long routes. Once that was moved, the deskew window collection showed up next, as the earlier record expected.
+
+Run 5 made these changes:
+
+* The deskew window is collected in four registered steps. COM flags per slot and lane are registered first. A 3-bit down-counter then opens and closes windows of eight valid slots, with a new window allowed in the word that closes the last one, and the word's COM flags are registered in a line of ten valid slots per lane. Each lane's first COM in the closed window is found in the next cycle, and the latest offset and the candidate delays in the cycle after. Deskew locks about three word cycles later than before. The locking rule is unchanged.
+* Each lane's 0 to 7 slot delay is a 7-entry history shifted by the valid count, with an 8:1 mux per output slot (`rx_lane_delay`). The muxes are built a bit column at a time, because a part-select at a multiple of 9 or 36 became a barrel shifter over the whole vector in synthesis (1,870 LUT4 for one lane at first, 307 after).
+* The gearbox writes each slot straight into its place in a 5-entry block buffer, and slots that spill into the next block wrap round to entries 0 and 1. Each entry's slot select is decoded a cycle ahead from the next fill point.
+* The slot count is computed from the word as it is registered, the stamp counter's pull decisions are registered instead of the difference, and the stamp adder takes one small step value. Lane 0's deskew correction of the stamp is split into an 8-bit subtract and the 48-bit add in the following cycle.
+* Packing the valid slots to the front is written as two explicit muxes. The variable part-select before it had been mapped onto a MULT18X18D, which limited a trial placement to 74.88 MHz.
+
+The blocks that come out of the stamp counter, packing and gearbox changes were compared with those of run 3's RTL in Verilator and are identical bit for bit. The deskew change only moves the point where blocks begin, and every symbol time delivered by both versions carries the same symbols and stamp.
+
+Run 5 was then limited by the descrambler at 103.12 MHz, from `count_packed` through the three chained per-slot LFSR steps to the LFSR state (9.70 ns). Run 6 compares each symbol against COM and SKP and decodes the valid slots a cycle ahead in `rx_descrambler`, so that the chain carries only the LFSR and the TS1 and TS2 count. This removed most of the descrambler's logic as well.
+
+In run 6 the worst word-domain path (7.70 ns) still starts in the descrambler's LFSR state and runs through the three slot steps into the first deskew register. If it needs more room, the three steps can be computed in parallel from the state advanced by 0 to 3 bytes and from the constants after COM.
+
+## Resources
+
+The unit is still well above the 1,800 LUTs that the requirements estimate for one receive direction. What remains is mostly the five lane delays (about 300 LUT4 each), the gearbox (about 1,100) and the stamp arithmetic. The added pipeline stages cost about 460 flip-flops.
+
+## Not checked
+
+Only seed 1 was run. The real PHY (PLL, ECLKSYNCB, CLKDIVF and IDDR71B on pins) was not placed here. The stub's own flip-flops are not part of the design. Each added word-domain stage holds up to three symbol times that are lost when the forwarded clock stops, in the same way as the existing stages, and this was not set against the specification's statement that at most four symbol times are lost at a clock stop.
