@@ -223,10 +223,26 @@ one input FIFO entry of 228 bits:
      - symbol time ``k`` (0 to 4), lane ``l``: K flag in the top bit, data below
 
 Blocks begin at the first symbol time after deskew locks. At most one block is
-written per word cycle, because a word holds at most three slots. A partial block
-left when the forwarded clock stops is not delivered. It holds at most four
-symbol times, all after the link's last complete element, and the link-down record
-marks the loss.
+written per word cycle, because a word holds at most three slots.
+
+The receive path flushes when no valid slot has arrived for 4 word clocks. A
+running link never leaves such a gap, because at most one slot in about 36 is
+invalid. If valid slots come back without a clock stop, up to seven symbol
+times around the gap can be assembled from the wrong lanes. Every pipeline stage
+passes its content on. The deskew delay lines are
+then fed empty slots until lane 0's line is empty, so every symbol time whose
+lane 0 has arrived is delivered whole. A later lane that never arrived carries
+data 00 in it. Last, the gearbox completes a partial block with logical idle
+symbol times (data 00 on all four lanes, K flags clear), stamped in sequence
+after the symbol time before them, and writes the block into the input FIFO.
+Up to four of these padding symbol times can therefore appear in the idle run
+just before a link-down record, after up to seven symbol times that lane 0
+carried beyond the other lanes' last symbols when lane 0 is the earliest lane. The flush writes its last block about 18 word
+clocks at most after the word that carried the last valid slot, when lane 0 has
+the full deskew delay of 7 and the block needs four padding symbol times. The
+receive testbench measured 15 and 16 word clocks with lane 0 delays of 3 and 0.
+This is within the 32 quiet word clocks that the front end is assumed to give
+before it stops the clock (see Link down and recovery).
 
 Parser
 ------
@@ -799,14 +815,22 @@ running while the word clock is stopped. A link is up once its PLL is locked,
 words and lanes are aligned, the front end reports lock and the link-up record
 has been written. Blocks are read from the input FIFO only while the link is up.
 
+The front end keeps the forwarded clock running, with every slot invalid, for
+at least 32 word clocks after its last valid slot before it stops the clock.
+This is assumed, because the front-end board is outside this design. It lets
+the receive path flush its pipeline (see Gearbox and block format), so every
+symbol time that the link sent before the stop reaches the input FIFO.
+
 The sequencer declares the link down when any of these holds: the PLL is
 unlocked, the word clock has not toggled for 255 core cycles, the clock pattern
 has been wrong for 8 words running, or the front end reports loss of lock. The
 causes go into the link-down record. The sequencer then lets the parser empty
 the input FIFO for at most 1,024 core cycles, flushes the parser, holds the word
-domain and the input FIFO in reset and asks for the link-down record. From then
-on the direction's watermark is ``T - LAG``. The other direction and the
-timebase are not touched.
+domain and the input FIFO in reset and asks for the link-down record. It takes
+the FIFO as empty only after 48 core cycles (768 ns), which covers the receive
+path's flush if the loss is seen while the word clock still runs. From then on
+the direction's watermark is ``T - LAG``. The other direction and the timebase
+are not touched.
 
 When the PLL locks again the sequencer waits 16 core cycles and releases the
 word domain. The receive unit stops the edge clock, releases the divider and

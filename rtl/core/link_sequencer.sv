@@ -26,6 +26,11 @@ module link_sequencer #(
   localparam int SETTLE_CYCLES = 16;
   localparam int DRAIN_CYCLES  = 1024;
 
+  // The word domain flushes within the 32 quiet word clocks that the front end
+  // gives before a clock stop, so the drain waits that long before it trusts an
+  // empty input FIFO.
+  localparam int FLUSH_CYCLES  = 48;
+
   typedef enum logic [2:0] {
     WAIT_LOCK, WAIT_ALIGN, UP_EVENT, UP, DRAIN, DOWN_EVENT
   } state_t;
@@ -97,7 +102,7 @@ module link_sequencer #(
         // Let the parser empty the input FIFO, then close what is open
         DRAIN: begin
           wait_count <= wait_count + 11'd1;
-          if (!block_available || wait_count == 11'(DRAIN_CYCLES)) begin
+          if ((!block_available && wait_count >= 11'(FLUSH_CYCLES)) || wait_count == 11'(DRAIN_CYCLES)) begin
             parser_flush       <= 1'b1;
             link_up            <= 1'b0;
             word_reset_request <= 1'b1;

@@ -49,7 +49,9 @@ module rx_descrambler (
     return {lfsr, after_com, ts_remaining, result};
   endfunction
 
-  // Classify the slots a cycle ahead, so that the walk below is only the LFSR
+  // Classify the slots a cycle ahead, so that the walk below is only the LFSR.
+  // Invalid slots are cleared here, because the deskew drain at a clock stop
+  // takes them as logical idle.
   logic [26:0] symbol_held;
   logic [8:0]  kind;    // slot k at 3*k: SKP, COM, valid
 
@@ -58,9 +60,10 @@ module rx_descrambler (
       symbol_held <= '0;
       kind        <= '0;
     end else begin
-      symbol_held <= symbol_in;
-      for (int k = 0; k < 3; k++)
-        kind[3*k +: 3] <= {symbol_in[9*k +: 9] == SKP, symbol_in[9*k +: 9] == COM, k < int'(count)};
+      for (int k = 0; k < 3; k++) begin
+        symbol_held[9*k +: 9] <= (k < int'(count)) ? symbol_in[9*k +: 9] : 9'h000;
+        kind[3*k +: 3]        <= {symbol_in[9*k +: 9] == SKP, symbol_in[9*k +: 9] == COM, k < int'(count)};
+      end
     end
   end
 

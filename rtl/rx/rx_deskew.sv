@@ -10,12 +10,15 @@ module rx_deskew (
   output logic [107:0] symbol_out,
   output logic [23:0]  trail_out,   // trail of the slot that carried lane 0
   output logic [47:0]  stamp_out,
+  output logic [2:0]   lane0_delay,
   output logic         locked
 );
 
   localparam logic [8:0] COM = 9'h1BC;
 
   logic [11:0] delay;   // lane l at 3*l
+
+  assign lane0_delay = delay[2:0];
 
   // Delay each lane, and lane 0's trail with it
   for (genvar l = 0; l < 4; l++) begin : g_lane

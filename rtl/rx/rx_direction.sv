@@ -189,15 +189,43 @@ module rx_direction #(
     if (!word_rst_n) begin
       count_classed <= '0;
       stamp_classed <= '0;
-      count_plain   <= '0;
       stamp_plain   <= '0;
       trail_plain   <= '0;
     end else begin
       count_classed <= count_packed;
       stamp_classed <= stamp_packed;
-      count_plain   <= count_classed;
       stamp_plain   <= stamp_classed;
       for (int k = 0; k < 3; k++) trail_plain[8*k +: 8] <= stamp_classed[7:0] + 8'(k);
+    end
+  end
+
+  // Flush once no slot has come for four words. The deskew gets empty slots
+  // (cleared by the descrambler) until lane 0's delay line is empty, and the
+  // flag then follows the last of them down to the gearbox.
+  logic [2:0] quiet_words;
+  logic [2:0] drain_left;
+  logic [2:0] lane0_delay;
+  logic       flush_plain;
+
+  always_ff @(posedge word_clk or negedge word_rst_n) begin
+    if (!word_rst_n) begin
+      quiet_words <= '0;
+      drain_left  <= '0;
+      count_plain <= '0;
+      flush_plain <= 1'b0;
+    end else if (count_classed != 2'd0) begin
+      quiet_words <= '0;
+      drain_left  <= lane0_delay;
+      count_plain <= count_classed;
+      flush_plain <= 1'b0;
+    end else if (quiet_words != 3'd4) begin
+      quiet_words <= quiet_words + 3'd1;
+      count_plain <= '0;
+      flush_plain <= 1'b0;
+    end else begin
+      drain_left  <= (drain_left > 3'd3) ? drain_left - 3'd3 : 3'd0;
+      count_plain <= (drain_left > 3'd3) ? 2'd3 : drain_left[1:0];
+      flush_plain <= (drain_left <= 3'd3);
     end
   end
 
@@ -209,18 +237,36 @@ module rx_direction #(
   logic         deskew_locked;
 
   rx_deskew deskew (
-    .clk        (word_clk),
-    .rst_n      (word_rst_n),
-    .count_in   (count_plain),
-    .symbol_in  (symbol_plain),
-    .trail_in   (trail_plain),
-    .stamp_in   (stamp_plain),
-    .count_out  (count_aligned),
-    .symbol_out (symbol_aligned),
-    .trail_out  (trail_aligned),
-    .stamp_out  (stamp_aligned),
-    .locked     (deskew_locked)
+    .clk          (word_clk),
+    .rst_n        (word_rst_n),
+    .count_in     (count_plain),
+    .symbol_in    (symbol_plain),
+    .trail_in     (trail_plain),
+    .stamp_in     (stamp_plain),
+    .count_out    (count_aligned),
+    .symbol_out   (symbol_aligned),
+    .trail_out    (trail_aligned),
+    .stamp_out    (stamp_aligned),
+    .lane0_delay  (lane0_delay),
+    .locked       (deskew_locked)
   );
+
+  // Keep the flush flag in step with the deskew's one register
+  logic flush_aligned;
+  logic flush_trail;
+  logic flush_stamped;
+
+  always_ff @(posedge word_clk or negedge word_rst_n) begin
+    if (!word_rst_n) begin
+      flush_aligned <= 1'b0;
+      flush_trail   <= 1'b0;
+      flush_stamped <= 1'b0;
+    end else begin
+      flush_aligned <= flush_plain;
+      flush_trail   <= flush_aligned;
+      flush_stamped <= flush_trail;
+    end
+  end
 
   // Take lane 0's deskew delay out of the stamp, the low byte first
   logic [1:0]   count_trail;
@@ -257,8 +303,11 @@ module rx_direction #(
       stamp_stamped  <= '0;
       running        <= 1'b0;
     end else begin
-      count_stamped  <= count_trail;
-      symbol_stamped <= symbol_trail;
+      count_stamped <= count_trail;
+
+      // Clear the slots past the count, the gearbox pads a flushed block from them
+      for (int k = 0; k < 3; k++)
+        symbol_stamped[36*k +: 36] <= (k < int'(count_trail)) ? symbol_trail[36*k +: 36] : 36'd0;
       for (int k = 0; k < 3; k++)
         stamp_stamped[48*k +: 48] <= stamp_trail + 48'(k) - 48'(trail_lag[8*k +: 8]);
       if (locked_trail) running <= 1'b1;
@@ -275,6 +324,7 @@ module rx_direction #(
     .clk         (word_clk),
     .rst_n       (word_rst_n),
     .enable      (running),
+    .flush       (flush_stamped),
     .count       (count_stamped),
     .symbol_time (symbol_stamped),
     .stamp       (stamp_stamped),

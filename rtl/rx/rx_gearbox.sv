@@ -3,6 +3,7 @@ module rx_gearbox (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         enable,
+  input  logic         flush,         // every slot so far is in, pad the block
   input  logic [1:0]   count,
   input  logic [107:0] symbol_time,   // slot k at 36*k
   input  logic [143:0] stamp,         // slot k at 48*k
@@ -20,8 +21,11 @@ module rx_gearbox (
   logic [2:0]   total;
   logic         complete;
   logic [2:0]   next_count;
+  logic [1:0]   padding;
 
-  assign taken      = enable ? count : 2'd0;
+  // Padding slots are cleared upstream, so they enter as logical idle. A real
+  // slot still wins if the link comes back during a flush.
+  assign taken      = !enable ? 2'd0 : (count != 2'd0) ? count : padding;
   assign total      = held_count + 3'(taken);
   assign complete   = total >= 3'd5;
   assign next_count = complete ? total - 3'd5 : total;
@@ -65,6 +69,13 @@ module rx_gearbox (
         filled[36*j + b] = below_fill[j] ? held[36*j + b] : written[36*j + b];
       end
     end
+  end
+
+  // Fill a partial block, at most three slots a word
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)                                     padding <= '0;
+    else if (enable && flush && next_count != 3'd0) padding <= (next_count == 3'd1) ? 2'd3 : 2'(3'd5 - next_count);
+    else                                            padding <= '0;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -83,6 +83,9 @@ module frontend_model #(
     $display("frontend_model: %s, %0d lines", wire_file, line_count);
   endtask
 
+  // Quiet words with the clock running before a stop
+  localparam int STOP_QUIET_WORDS = 32;
+
   real    word_period;
   real    bit_period;
   real    slots_per_word;
@@ -94,6 +97,16 @@ module frontend_model #(
   int     stop_symbols;
   int     slots;
   logic [111:0] word;
+
+  // Send the word bit by bit, earliest bit first
+  task automatic send_word();
+    for (int t = 0; t < 7; t++) begin
+      if (word_start + t * bit_period > $realtime) #(word_start + t * bit_period - $realtime);
+      clk_p = CLOCK_PATTERN[t];
+      for (int p = 0; p < 16; p++) data_p[p] = word[7 * p + t];
+    end
+    word_start = word_start + word_period;
+  endtask
 
   initial begin
     clk_p    = 1'b0;
@@ -138,16 +151,13 @@ module frontend_model #(
         time_handle = 0;
       end
 
-      // Send it bit by bit, earliest bit first
-      for (int t = 0; t < 7; t++) begin
-        if (word_start + t * bit_period > $realtime) #(word_start + t * bit_period - $realtime);
-        clk_p = CLOCK_PATTERN[t];
-        for (int p = 0; p < 16; p++) data_p[p] = word[7 * p + t];
-      end
-      word_start = word_start + word_period;
+      send_word();
 
-      // Stop the forwarded clock for a link down
+      // Keep the clock running with every slot invalid, then stop it for a link down
       if (stop_symbols != 0) begin
+        word      = '0;
+        word[111] = 1'b1;
+        repeat (STOP_QUIET_WORDS) send_word();
         if (word_start > $realtime) #(word_start - $realtime);
         clk_p  = 1'b0;
         data_p = '0;

@@ -106,20 +106,32 @@ def check_direction(tally, name, logical, wire_path, time_path, block_path, spre
             wire_start += len(wire_segments[segment])
             continue
         start = places[0]
-        bad = None
-        for offset, (_, lanes) in enumerate(symbols):
-            if start + offset >= len(expected) or expected[start + offset] != lanes:
-                bad = offset
-                break
-        tally.check(bad is None, "%s segment %d, %d symbol times in order from logical %d%s"
-                    % (name, segment, len(symbols), start,
-                       "" if bad is None else ", first mismatch at received %d" % bad))
+
+        # Every logical symbol time from the first block on must arrive in order
+        wanted = len(expected) - start
+        got = [lanes for _, lanes in symbols]
+        bad = next((i for i in range(min(wanted, len(got))) if got[i] != expected[start + i]), None)
+        tally.check(bad is None and len(got) >= wanted,
+                    "%s segment %d, logical %d to %d in order%s" %
+                    (name, segment, start, len(expected) - 1,
+                     ", first mismatch at received %d" % bad if bad is not None else
+                     "" if len(got) >= wanted else ", %d symbol times missing" % (wanted - len(got))))
+
+        # Past the end come the symbol times whose lane 0 the front end still
+        # sent while later lanes finished, then the flush padding
+        overrun = len(wire_segments[segment]) - len(expected) - lane0_delay
+        tail = got[wanted:]
+        idle = all(lanes == (0, 0, 0, 0) for lanes in tail)
+        tally.check(idle and overrun <= len(tail) <= overrun + 4,
+                    "%s segment %d, %d idle symbol times after the end, %d to %d allowed (%d past lane 0's end)%s"
+                    % (name, segment, len(tail), overrun, overrun + 4, overrun,
+                       "" if idle else ", not all idle"))
 
         # Compare stamps with the time each lane 0 symbol went on the wire
         for offset, (stamp, _) in enumerate(symbols):
-            wire_index = wire_start + start + offset + lane0_delay
-            if wire_index in times:
-                offsets[(segment, start + offset)] = stamp - times[wire_index] / UNIT_NS
+            row = start + offset + lane0_delay
+            if row < len(wire_segments[segment]) and wire_start + row in times:
+                offsets[(segment, start + offset)] = stamp - times[wire_start + row] / UNIT_NS
         values = [value for (seg, _), value in offsets.items() if seg == segment]
         if values:
             spread = max(values) - min(values)

@@ -111,6 +111,10 @@ def idle(count):
     return [[0x000] * LANES for _ in range(count)]
 
 
+def eios():
+    return ordered_set(COM, [IDL, IDL, IDL])
+
+
 def segment(rng, training, traffic, start_nfts, sequence):
     times = []
     for index in range(training):
@@ -137,13 +141,16 @@ def scramble(times):
 
 
 def skew(times, delays):
-    # Send each lane late by its delay; lanes that have not started carry data 00
+    # Send each lane late by its delay. Lanes that have not started carry data
+    # 00, and lanes that are done go on with scrambled idle until the last lane ends.
+    rows = len(times) + max(delays)
+    scrambled = scramble(times + idle(max(delays)))
     wire = []
-    for index in range(len(times) + max(delays)):
+    for index in range(rows):
         row = []
         for lane in range(LANES):
             source = index - delays[lane]
-            row.append(times[source][lane] if 0 <= source < len(times) else 0x000)
+            row.append(scrambled[source][lane] if source >= 0 else 0x000)
         wire.append(row)
     return wire
 
@@ -178,6 +185,10 @@ def main():
     sequence = 0
     for index in range(args.segments):
         times, sequence = segment(rng, args.training, args.traffic, 16 * index, sequence)
+
+        # End with an electrical idle ordered set before a clock stop
+        if index + 1 < args.segments:
+            times += eios()
         segments.append(times)
 
     logical = []
@@ -199,7 +210,7 @@ def main():
         for index, times in enumerate(segments):
             if index:
                 wire += ["down %X" % args.down, "up"]
-            wire += skew(scramble(times), delays)
+            wire += skew(times, delays)
         write_lines(path, wire)
         print("make_case: %s, lane delays %s" % (path, delays_text))
 

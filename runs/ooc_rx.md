@@ -22,8 +22,9 @@ LUT4 is the synthesis count of LUT4 cells plus two per CCU2C carry cell. TRELLIS
 | 4 | run 3 with the static placer | 103.22 MHz | 183.86 MHz | 5,326 | 5,424 | 2,255 | 7 |
 | 5 | deskew, gearbox and stamp counter rewritten (below) | 103.12 MHz | 155.79 MHz | 5,123 | 5,197 | 2,531 | 7 |
 | 6 | descrambler symbols classified a cycle ahead | 129.85 MHz | 186.88 MHz | 4,414 | 4,488 | 2,715 | 7 |
+| 7 | pipeline flush before a clock stop (below) | 126.09 MHz | 178.83 MHz | 4,666 | 4,740 | 2,727 | 7 |
 
-Run 6 meets 114 MHz on both clocks, with 14% of margin on the word clock, and uses 17% fewer LUT4 than run 4.
+Run 6 meets 114 MHz on both clocks, with 14% of margin on the word clock, and uses 17% fewer LUT4 than run 4. Run 7 still meets both, with 11% of margin on the word clock.
 
 ## Limiting paths and changes
 
@@ -43,10 +44,23 @@ Run 5 was then limited by the descrambler at 103.12 MHz, from `count_packed` thr
 
 In run 6 the worst word-domain path (7.70 ns) still starts in the descrambler's LFSR state and runs through the three slot steps into the first deskew register. If it needs more room, the three steps can be computed in parallel from the state advanced by 0 to 3 bytes and from the constants after COM.
 
+## Flush before a clock stop
+
+Up to run 6, the symbol times still in the word-domain pipeline when the forwarded clock stopped were never delivered. The top-level testbench lost 17 to 21 symbol times before each stop, the EIOS among them. Run 7 adds the flush described in the specification under Gearbox and block format. After 4 words without a valid slot, the deskew input gets empty slots until lane 0's delay line is empty, and a flag follows the last of them to the gearbox, which pads its partial block with logical idle. Invalid slots are cleared in the descrambler's classify register and past the count in the register ahead of the gearbox, so that the drained and padded symbol times are data 00.
+
+Run 7 adds 252 LUT4 and 12 flip-flops. The two clearing stages take about 216 of those LUT4, one per symbol bit. The word-domain limit moved to the stamp counter, from the synchronized Gray timebase through its decode and the compensation adder into `target` (7.93 ns, 3.92 ns logic and 4.01 ns routing), which run 7 did not change. Seed 2 gave 125.88 MHz on the word clock and 195.27 MHz on `core_clk`, with the same cell counts.
+
+```
+Info: Max frequency for clock    'clk_p': 126.09 MHz (PASS at 114.00 MHz)
+Info: Max frequency for clock 'core_clk': 178.83 MHz (PASS at 114.00 MHz)
+```
+
+In the receive testbench (`tests/rx/run.sh`, Verilator and Icarus), every logical symbol time of each segment now arrives, including the EIOS that ends the segment before the stop. After it come the symbol times that lane 0 still carried while the later lanes finished (3 on direction A with lane delays 3, 4, 5 and 6, none on B) and 1 to 4 padding idle symbol times. The last block was written 15 and 16 word clocks after the word with the last valid slot, inside the 32 quiet word clocks that the front-end model now sends before a stop. The largest timebase lead over a block's stamp at read rose from 37 units to 49, because a flushed block waits for the quiet words before it is written.
+
 ## Resources
 
 The unit is still well above the 1,800 LUTs that the requirements estimate for one receive direction. What remains is mostly the five lane delays (about 300 LUT4 each), the gearbox (about 1,100) and the stamp arithmetic. The added pipeline stages cost about 460 flip-flops.
 
 ## Not checked
 
-Only seed 1 was run. The real PHY (PLL, ECLKSYNCB, CLKDIVF and IDDR71B on pins) was not placed here. The stub's own flip-flops are not part of the design. Each added word-domain stage holds up to three symbol times that are lost when the forwarded clock stops, in the same way as the existing stages, and this was not set against the specification's statement that at most four symbol times are lost at a clock stop.
+Runs 1 to 6 used seed 1 only, and run 7 seeds 1 and 2. The real PHY (PLL, ECLKSYNCB, CLKDIVF and IDDR71B on pins) was not placed here. The stub's own flip-flops are not part of the design. The flush was checked in the receive testbench only. The top-level testbench and the four-state run were not rerun with it, so it is not known yet whether the reference model accepts the padding idle symbol times before a link-down record.
