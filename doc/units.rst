@@ -235,3 +235,206 @@ hexadecimal without a prefix. Lines starting with ``#`` are comments.
    * - record file
      - record
      - its words, 8 digits each, separated by spaces
+
+Merge path
+----------
+
+``merge_path`` joins the two record FIFOs (A then B), the merge, the packer and
+``capture_control``. Its compressor-side ports are those of the compressor, one
+element per direction, and its staging and memory ports are those of
+``memory_subsystem``. All ports are in the core clock domain.
+
+Record FIFO
+~~~~~~~~~~~
+
+The write side takes the compressor's ``header_write``, ``header_words``,
+``data_count``, ``data_words`` and ``watermark`` unchanged and returns
+``data_free`` and ``header_free``. Both free counts are combinational from the
+FIFO's own registers, so they already include every write of earlier cycles.
+Data words are written at the data write pointer whether or not a header commits,
+so the body of a record must be written before or in the cycle of its header
+commit. The header commit pointer and the watermark register are updated on the
+same clock edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Meaning
+   * - ``head_valid``, ``head_words[95:0]``
+     - out
+     - oldest committed record not yet popped, ``{word 2, word 1, word 0}``
+   * - ``head_length[10:0]``
+     - out
+     - its length field
+   * - ``next_valid``, ``next_words[95:0]``
+     - out
+     - the record after it
+   * - ``bound0_valid``, ``bound0[47:0]``
+     - out
+     - head stamp, or the watermark when no committed record is left
+   * - ``bound1_valid``, ``bound1[47:0]``
+     - out
+     - next stamp, or the watermark when the head is the last committed record
+   * - ``pop``
+     - in
+     - removes the head at the clock edge, ignored when ``head_valid`` is low
+   * - ``data_read``, ``data_read_address[12:0]``
+     - in
+     - reads the 16 words from the address on
+   * - ``data_read_words[15:0][31:0]``
+     - out
+     - the cycle after ``data_read``, word at address ``x`` in element ``x mod 16``
+   * - ``data_release[10:0]``
+     - in
+     - data words given back this cycle, in order
+
+The read side outputs come from the FIFO's own flops through a four-way select,
+never from block RAM. A committed record reaches them three cycles after its
+commit, and a bound is invalid while committed records are still on that way. The
+FIFO reads four records ahead, so with a pop in every cycle head and next stay
+valid as long as committed records remain. The FIFO uses 22 DP16KD: 16 for the data banks
+and 6 for the two 512 x 96 header banks.
+
+Merge
+~~~~~
+
+``merge`` decides in the cycle it sees the bounds and pops in that cycle. Its
+outputs are registered and describe the words that the packer appends in that
+order, in up to two slots.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Meaning
+   * - ``active``
+     - in
+     - a capture is running or draining; while low, every committed record is
+       popped and passed on with ``out_discard`` set
+   * - ``packer_ready``
+     - in
+     - the packer can take one more cycle of slots
+   * - ``a_head_valid``, ``a_head_words``, ``a_head_length``, ``a_bound0_valid``,
+       ``a_bound0``, ``a_bound1_valid``, ``a_bound1``, ``a_pop``
+     - in, out
+     - record FIFO A read side; ``b_`` ports the same for B
+   * - ``control_valid``, ``control_words[4:0][31:0]``
+     - in
+     - a five-word record from capture control, taken ahead of any record
+   * - ``control_taken``
+     - out
+     - the control record is emitted this cycle
+   * - ``busy``
+     - out
+     - a record longer than 16 words is still being passed on
+   * - ``out_valid``, ``out_discard``
+     - out
+     - slots present; discarded slots only advance the data read pointers
+   * - ``out_slot_valid[1:0]``, ``out_direction[1:0]``
+     - out
+     - per slot, slot 0 first in the stream
+   * - ``out_header_count[1:0][1:0]``
+     - out
+     - 3 for the first cycle of a record, 0 for its later cycles
+   * - ``out_body_count[1:0][10:0]``
+     - out
+     - body words of the slot, at most 16 less the header count unless
+       discarded
+   * - ``out_first_words[2:0][31:0]``, ``out_second_words[2:0][31:0]``
+     - out
+     - header words of slot 0 and slot 1
+
+A record of A with stamp ``a`` goes first when ``a <= bound0`` of B, and a record
+of B with stamp ``b`` when ``b < bound0`` of A. The other direction's head may
+follow in the same cycle when it is in order against ``bound1`` of the first
+direction and both records fit in 16 words together. A record longer than 16
+words is passed on alone as 3 header and 13 body words, then 16 body words a
+cycle, with no other record beside its cycles. A control record takes both
+slots of its cycle: words 0 to 2 in slot 0 with direction A, and words 3 and 4 in
+slot 1 with direction B and a header count of 2.
+
+Packer
+~~~~~~
+
+``packer`` takes the merge's slots on ``in_`` ports of the same names and widths,
+reads record bodies from both record FIFOs and writes 16-word rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Meaning
+   * - ``capture_start``
+     - in
+     - clears the stream position, the account and the partial rows
+   * - ``ready``
+     - out
+     - at most 10 rows queued, so every slot already in the pipeline still fits
+   * - ``a_data_read``, ``a_data_read_address``, ``a_data_read_words``,
+       ``a_data_release``
+     - out, in
+     - record FIFO A data port; ``b_`` ports the same for B
+   * - ``flush``
+     - in
+     - pad the last partial row with zero words and write it once the pipeline
+       is empty
+   * - ``flushed``
+     - out
+     - pipeline and row queue empty and no partial row
+   * - ``account[31:0]``
+     - out
+     - trace words appended since ``capture_start``, padding excluded
+   * - ``row_write``, ``row_data[511:0]``, ``row_ready``
+     - out, in
+     - staging write port; a row is written in every cycle with ``row_ready``
+       high and a row queued
+
+The packer keeps one data read pointer per direction, which advances by the body count of
+every slot of that direction, discarded slots included. Rows wait in a 16-row
+queue in distributed RAM.
+
+Capture control
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Meaning
+   * - ``start_pulse``, ``stop_pulse``
+     - in
+     - from the ``CONTROL`` register; a start is taken only while idle with
+       ``sdram_ready`` high, a stop only while capturing
+   * - ``truncate_words[10:0]``, ``trace_limit_words[25:0]``, ``build_id``
+     - in
+     - register values, sampled at start
+   * - ``timebase[47:0]``
+     - in
+     - sampled as ``T0`` at start and ``T1`` at stop or at the space limit
+   * - ``dropped_packets_a``, ``dropped_packets_b``
+     - in
+     - totals for the capture end record, sampled when the end record is
+       requested
+   * - ``capture_open``, ``window_start``, ``window_end_valid``, ``window_end``
+     - out
+     - window to both compressors
+   * - ``capture_start``
+     - out
+     - one-cycle pulse to the memory side and the packer
+   * - ``flush_request``, ``flush_done``
+     - out, in
+     - request held high until ``flush_done`` is seen
+   * - ``capturing``, ``draining``, ``trace_ready``, ``trace_full``,
+       ``trace_length``
+     - out
+     - ``STATUS`` bits 0 to 3 and ``TRACE_LENGTH``
+
+The capture end record is requested once both ``bound0`` values are valid and at
+least ``T1``, no long record is in progress and the start record has been taken.
+After it, the packer pads and writes the last row, ``flush_request`` is raised,
+and ``trace_ready`` is set when ``flush_done`` arrives.

@@ -14,6 +14,8 @@ module sdp_ram #(
   output logic [WIDTH-1:0]         rd_data
 );
 
+  // Skip read-during-write logic: no user reads an address in the cycle it is written
+  (* no_rw_check *)
   logic [WIDTH-1:0] memory [DEPTH];
 
   // Zero the contents so simulation matches the device after configuration
