@@ -1,0 +1,725 @@
+// SDRAM channel controller
+module sdram_controller #(
+  parameter int POWER_UP_CYCLES  = 25000,
+  parameter int INIT_REFRESHES   = 8,
+  parameter int REFRESH_SOFT     = 420,
+  parameter int REFRESH_HARD     = 930,
+  parameter int LOOKAHEAD_COLUMN = 480,
+  parameter int READ_LATENCY     = 6,
+  parameter int QUEUE_DEPTH      = 12,
+  parameter int T_RCD = 3,
+  parameter int T_RP  = 3,
+  parameter int T_RAS = 6,
+  parameter int T_RC  = 8,
+  parameter int T_WR  = 2,
+  parameter int T_MRD = 2,
+  parameter int T_RFC = 9,
+  parameter int T_RRD = 2,
+  parameter int CAS_LATENCY = 3
+) (
+  input  logic        clk,
+  input  logic        clk_shifted,
+  input  logic        rst_n,
+  output logic        ready,
+
+  // Write stream, at most QUEUE_DEPTH words pushed and not yet taken
+  input  logic        write_push,
+  input  logic [23:0] write_address,
+  input  logic [31:0] write_data,
+  output logic        write_taken,
+  output logic        write_idle,
+
+  // Reads
+  input  logic        read_valid,
+  input  logic [23:0] read_address,
+  output logic        read_accept,
+  output logic        read_data_valid,
+  output logic [31:0] read_data,
+  output logic        read_idle,
+
+  // Pins
+  output logic        sd_clk,
+  output logic        sd_cke,
+  output logic        sd_cs_n,
+  output logic        sd_ras_n,
+  output logic        sd_cas_n,
+  output logic        sd_we_n,
+  output logic [1:0]  sd_ba,
+  output logic [12:0] sd_addr,
+  output logic [3:0]  sd_dqm,
+  inout  wire  [31:0] sd_dq
+);
+
+  // Commands as {cs_n, ras_n, cas_n, we_n}
+  localparam logic [3:0] CMD_INHIBIT   = 4'b1111;
+  localparam logic [3:0] CMD_NOP       = 4'b0111;
+  localparam logic [3:0] CMD_ACTIVE    = 4'b0011;
+  localparam logic [3:0] CMD_READ      = 4'b0101;
+  localparam logic [3:0] CMD_WRITE     = 4'b0100;
+  localparam logic [3:0] CMD_PRECHARGE = 4'b0010;
+  localparam logic [3:0] CMD_REFRESH   = 4'b0001;
+  localparam logic [3:0] CMD_MODE      = 4'b0000;
+
+  // Burst length 1, sequential, CAS latency 3, programmed burst on writes
+  localparam logic [12:0] MODE_VALUE = 13'(CAS_LATENCY << 4);
+
+  localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH);
+
+  typedef enum logic [2:0] {POWER_UP, INIT_PRECHARGE, INIT_REFRESH, INIT_MODE, INIT_SETTLE, RUN} init_state_t;
+
+  // Input register
+  logic        push_valid;
+  logic [23:0] push_address;
+  logic [14:0] push_next_page;
+  logic        push_lookahead;
+  logic        push_boundary;
+  logic [31:0] push_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      push_valid     <= 1'b0;
+      push_address   <= '0;
+      push_next_page <= '0;
+      push_lookahead <= 1'b0;
+      push_boundary  <= 1'b0;
+      push_data      <= '0;
+    end else begin
+      push_valid     <= write_push;
+      push_address   <= write_address;
+      push_next_page <= write_address[23:9] + 15'd1;
+      push_lookahead <= write_address[8:0] >= 9'(LOOKAHEAD_COLUMN);
+      push_boundary  <= write_address[8:0] == 9'd0;
+      push_data      <= write_data;
+    end
+  end
+
+  // Issued command, the bank state and the timers since each command
+  logic [3:0]  command;
+  logic [1:0]  command_bank;
+  logic [12:0] command_address;
+  logic        command_write;
+  logic        command_read;
+  logic        command_refresh;
+  logic        command_mode;
+  logic        command_quiet;
+  logic        command_quiet_before;
+  logic        command_quiet_earlier;
+  logic        settled_quiet;
+  logic [3:0]  command_write_bank;
+  logic [3:0]  command_activate_bank;
+  logic [3:0]  command_precharge_bank;
+
+  logic [3:0]  bank_open;
+  logic [12:0] bank_row [4];
+
+  logic [3:0]  since_activate [4];
+  logic [3:0]  since_precharge [4];
+  logic [3:0]  since_write [4];
+  logic [3:0]  since_activate_any;
+  logic [3:0]  since_read;
+  logic [3:0]  since_refresh;
+  logic [3:0]  since_mode;
+  logic [9:0]  refresh_count;
+
+  // Write queue, entry 0 at the head
+  logic [QUEUE_DEPTH-1:0] entry_valid;
+  logic [23:0]            entry_address [QUEUE_DEPTH];
+  logic [14:0]            entry_next_page [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0] entry_lookahead;
+  logic [QUEUE_DEPTH-1:0] entry_boundary;
+  logic [31:0]            data_memory [2**QUEUE_BITS];
+  logic [QUEUE_BITS-1:0]  data_write_pointer;
+  logic [QUEUE_BITS-1:0]  data_read_pointer;
+  logic                   pop;
+  logic [QUEUE_DEPTH-1:0] kept_valid;
+  logic [QUEUE_DEPTH-1:0] load_entry;
+  logic [QUEUE_DEPTH-1:0] next_valid;
+  logic [23:0]            next_address [QUEUE_DEPTH];
+  logic [14:0]            next_next_page [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0] next_lookahead;
+  logic [QUEUE_DEPTH-1:0] next_boundary;
+
+  assign pop = command_write;
+
+  always_comb begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      kept_valid[i] = pop ? (i + 1 < QUEUE_DEPTH && entry_valid[(i + 1) % QUEUE_DEPTH]) : entry_valid[i];
+    end
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      load_entry[i]     = push_valid && !kept_valid[i] && (i == 0 || kept_valid[(i + QUEUE_DEPTH - 1) % QUEUE_DEPTH]);
+      next_valid[i]     = kept_valid[i] || load_entry[i];
+      next_address[i]   = entry_address[i];
+      next_next_page[i] = entry_next_page[i];
+      next_lookahead[i] = entry_lookahead[i];
+      next_boundary[i]  = entry_boundary[i];
+      if (pop && i + 1 < QUEUE_DEPTH) begin
+        next_address[i]   = entry_address[(i + 1) % QUEUE_DEPTH];
+        next_next_page[i] = entry_next_page[(i + 1) % QUEUE_DEPTH];
+        next_lookahead[i] = entry_lookahead[(i + 1) % QUEUE_DEPTH];
+        next_boundary[i]  = entry_boundary[(i + 1) % QUEUE_DEPTH];
+      end
+      if (load_entry[i]) begin
+        next_address[i]   = push_address;
+        next_next_page[i] = push_next_page;
+        next_lookahead[i] = push_lookahead;
+        next_boundary[i]  = push_boundary;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_valid        <= '0;
+      entry_lookahead    <= '0;
+      entry_boundary     <= '0;
+      data_write_pointer <= '0;
+      data_read_pointer  <= '0;
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        entry_address[i]   <= '0;
+        entry_next_page[i] <= '0;
+      end
+    end else begin
+      entry_valid     <= next_valid;
+      entry_lookahead <= next_lookahead;
+      entry_boundary  <= next_boundary;
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        entry_address[i]   <= next_address[i];
+        entry_next_page[i] <= next_next_page[i];
+      end
+      if (push_valid) data_write_pointer <= data_write_pointer + 1'b1;
+      if (pop)        data_read_pointer  <= data_read_pointer + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push_valid) data_memory[data_write_pointer] <= push_data;
+  end
+
+  // Read request register
+  logic        read_pending;
+  logic [23:0] read_target;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pending <= 1'b0;
+      read_accept  <= 1'b0;
+      read_target  <= '0;
+    end else begin
+      read_accept <= 1'b0;
+      if (command_read) begin
+        read_pending <= 1'b0;
+      end else if (!read_pending && !read_accept && read_valid) begin
+        read_pending <= 1'b1;
+        read_accept  <= 1'b1;
+        read_target  <= read_address;
+      end
+    end
+  end
+
+  // Timer limits three cycles ahead, assuming no command restarts them in between
+  logic [3:0] far_ras, far_write, far_precharge, far_rc, far_rcd;
+  logic       far_rrd, far_rfc, far_mrd, far_read_turn, far_soft, far_hard;
+
+  function automatic logic reached(input logic [3:0] since, input logic restarted, input int ahead, input int limit);
+    return restarted ? (ahead >= limit) : (int'(since) + ahead >= limit);
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      far_ras       <= '0;
+      far_write     <= '0;
+      far_precharge <= '0;
+      far_rc        <= '0;
+      far_rcd       <= '0;
+      far_rrd       <= 1'b0;
+      far_rfc       <= 1'b0;
+      far_mrd       <= 1'b0;
+      far_read_turn <= 1'b0;
+      far_soft      <= 1'b0;
+      far_hard      <= 1'b0;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        far_ras[b]       <= reached(since_activate[b], command_activate_bank[b], 3, T_RAS);
+        far_write[b]     <= reached(since_write[b], command_write_bank[b], 3, T_WR);
+        far_precharge[b] <= reached(since_precharge[b], command_precharge_bank[b], 3, T_RP);
+        far_rc[b]        <= reached(since_activate[b], command_activate_bank[b], 3, T_RC);
+        far_rcd[b]       <= reached(since_activate[b], command_activate_bank[b], 3, T_RCD);
+      end
+      far_rrd       <= reached(since_activate_any, |command_activate_bank, 3, T_RRD);
+      far_rfc       <= reached(since_refresh, command_refresh, 3, T_RFC);
+      far_mrd       <= reached(since_mode, command_mode, 3, T_MRD);
+      far_read_turn <= reached(since_read, command_read, 3, CAS_LATENCY + 2);
+      far_soft      <= command_refresh ? (2 >= REFRESH_SOFT) : (int'(refresh_count) + 3 >= REFRESH_SOFT);
+      far_hard      <= command_refresh ? (2 >= REFRESH_HARD) : (int'(refresh_count) + 3 >= REFRESH_HARD);
+    end
+  end
+
+  // Timer limits two cycles ahead, for the command after the one being chosen now
+  logic [3:0] ras_ok, write_recovered, precharge_done, rc_ok, rcd_ok;
+  logic       rrd_ok, rfc_ok, mrd_ok, read_turn_ok, refresh_soft, refresh_hard;
+  logic [3:0] closable_now;
+  logic [3:0] activatable;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      ras_ok[b]          = command_activate_bank[b] ? (2 >= T_RAS) : far_ras[b];
+      write_recovered[b] = command_write_bank[b] ? (2 >= T_WR) : far_write[b];
+      precharge_done[b]  = command_precharge_bank[b] ? (2 >= T_RP) : far_precharge[b];
+      rc_ok[b]           = command_activate_bank[b] ? (2 >= T_RC) : far_rc[b];
+      rcd_ok[b]          = command_activate_bank[b] ? (2 >= T_RCD) : far_rcd[b];
+    end
+    rrd_ok       = (|command_activate_bank) ? (2 >= T_RRD) : far_rrd;
+    rfc_ok       = command_refresh ? (2 >= T_RFC) : far_rfc;
+    mrd_ok       = command_mode ? (2 >= T_MRD) : far_mrd;
+    read_turn_ok = command_read ? (2 >= CAS_LATENCY + 2) : far_read_turn;
+    refresh_soft = command_refresh ? (1 >= REFRESH_SOFT) : far_soft;
+    refresh_hard = command_refresh ? (1 >= REFRESH_HARD) : far_hard;
+    for (int b = 0; b < 4; b++) begin
+      closable_now[b] = bank_open[b] && ras_ok[b] && write_recovered[b];
+      activatable[b]  = !bank_open[b] && precharge_done[b] && rc_ok[b] && rrd_ok && rfc_ok && mrd_ok;
+    end
+  end
+
+  // Judge both possible heads for the command after the one being chosen now: a NOP leaves
+  // the head in place, a WRITE moves the next entry up. An entry pushed in this cycle is
+  // judged one cycle later.
+  logic [1:0]  write_go;
+  logic [1:0]  target_close;
+  logic [1:0]  target_open;
+  logic [1:0]  lookahead_go;
+  logic [1:0]  spare_any;
+  logic [1:0]  spare_bank [2];
+  logic [1:0]  refresh_due;
+  logic [1:0]  refresh_close;
+  logic        banks_open;
+  logic        refresh_go;
+  logic        mode_go;
+  logic        read_go;
+  logic        read_close;
+  logic        read_open;
+  logic        read_available;
+
+  // Compare the first three entries with the open rows a cycle early, following the queue as it
+  // moves. The result can miss the last bank command, which the NOPs after it cover.
+  logic       entry_match [3];
+  logic [3:0] entry_keep [3];
+  logic [3:0] entry_target [3];
+  logic       source_match [5];
+  logic [3:0] source_keep [5];
+
+  always_comb begin
+    for (int k = 0; k < 5; k++) begin
+      logic [14:0] location;
+      logic [14:0] page;
+      logic        lookahead;
+      logic [3:0]  row_equal;
+
+      location  = (k < 4) ? entry_address[k][23:9] : push_address[23:9];
+      page      = (k < 4) ? entry_next_page[k] : push_next_page;
+      lookahead = (k < 4) ? entry_lookahead[k] : push_lookahead;
+      // Compare with every bank and select after, which is shallower than selecting the row first
+      for (int b = 0; b < 4; b++) begin
+        row_equal[b]      = bank_row[b] == location[14:2];
+        source_keep[k][b] = lookahead && page[1:0] == 2'(b) && bank_open[b] && bank_row[b] == page[14:2];
+      end
+      source_match[k] = row_equal[location[1:0]];
+    end
+
+    for (int j = 0; j < 3; j++)
+      for (int b = 0; b < 4; b++)
+        entry_target[j][b] = entry_valid[j] && entry_address[j][10:9] == 2'(b);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int j = 0; j < 3; j++) begin
+        entry_match[j] <= 1'b0;
+        entry_keep[j]  <= '0;
+      end
+    end else begin
+      for (int j = 0; j < 3; j++) begin
+        if (load_entry[j]) begin
+          entry_match[j] <= source_match[4];
+          entry_keep[j]  <= source_keep[4];
+        end else if (pop) begin
+          entry_match[j] <= source_match[j + 1];
+          entry_keep[j]  <= source_keep[j + 1];
+        end else begin
+          entry_match[j] <= source_match[j];
+          entry_keep[j]  <= source_keep[j];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_go       <= '0;
+      target_close   <= '0;
+      target_open    <= '0;
+      lookahead_go   <= '0;
+      spare_any      <= '0;
+      spare_bank[0]  <= '0;
+      spare_bank[1]  <= '0;
+      refresh_due    <= '0;
+      refresh_close  <= '0;
+      banks_open     <= 1'b0;
+      refresh_go     <= 1'b0;
+      mode_go        <= 1'b0;
+      read_go        <= 1'b0;
+      read_close     <= 1'b0;
+      read_open      <= 1'b0;
+      read_available <= 1'b0;
+    end else begin
+      for (int i = 0; i < 2; i++) begin
+        logic [1:0]            j;
+        logic [QUEUE_BITS-1:0] entry;
+        logic                  valid;
+        logic [1:0] bank;
+        logic [3:0] closable;
+        logic [3:0] spare;
+
+        j        = 2'(pop ? i + 1 : i);
+        entry    = QUEUE_BITS'(j);
+        valid    = entry_valid[entry];
+        bank     = entry_address[entry][10:9];
+        closable = closable_now;
+        if (i == 1 && T_WR > 1) closable = closable & ~entry_target[pop ? 1 : 0];
+
+        for (int b = 0; b < 4; b++)
+          spare[b] = closable[b] && !entry_target[j][b] &&
+                     !(!valid && read_pending && !command_read && read_target[10:9] == 2'(b)) &&
+                     !(valid && entry_keep[j][b] && !refresh_soft);
+
+        write_go[i]      <= valid && bank_open[bank] && entry_match[j] && rcd_ok[bank] && read_turn_ok;
+        target_close[i]  <= valid && bank_open[bank] && !entry_match[j] && closable[bank];
+        target_open[i]   <= valid && activatable[bank];
+        lookahead_go[i]  <= valid && entry_lookahead[entry] && !refresh_soft &&
+                            activatable[entry_next_page[entry][1:0]];
+        spare_any[i]     <= |spare;
+        spare_bank[i]    <= spare[0] ? 2'd0 : spare[1] ? 2'd1 : spare[2] ? 2'd2 : 2'd3;
+        refresh_due[i]   <= refresh_hard || (refresh_soft && (!valid || entry_boundary[entry]) && !read_pending);
+        refresh_close[i] <= ((closable | ~bank_open) == 4'hF);
+      end
+
+      banks_open     <= |bank_open;
+      refresh_go     <= !(|bank_open) && (&precharge_done) && rfc_ok && mrd_ok;
+      mode_go        <= rfc_ok && mrd_ok;
+      read_available <= read_pending && !command_read && !entry_valid[0] && !push_valid;
+      read_go        <= bank_open[read_target[10:9]] && bank_row[read_target[10:9]] == read_target[23:11] &&
+                        rcd_ok[read_target[10:9]];
+      read_close     <= bank_open[read_target[10:9]] && bank_row[read_target[10:9]] != read_target[23:11] &&
+                        closable_now[read_target[10:9]];
+      read_open      <= activatable[read_target[10:9]];
+    end
+  end
+
+  // Choose the next command for either head entry, then keep the one that matches the issued command
+  init_state_t init_state;
+  logic        refreshing;
+  logic [3:0]  choice [2];
+  logic [1:0]  choice_bank [2];
+  logic [12:0] choice_address [2];
+  logic [1:0]  choice_refresh_wanted;
+  logic [3:0]  next_command;
+  logic [1:0]  next_bank;
+  logic [12:0] next_address_field;
+  logic        next_refresh_wanted;
+  logic        settled;
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      choice_refresh_wanted[i] = refreshing || refresh_due[i];
+      choice[i]         = CMD_NOP;
+      choice_bank[i]    = '0;
+      choice_address[i] = '0;
+
+      if (choice_refresh_wanted[i]) begin
+        if (banks_open) begin
+          if (refresh_close[i]) begin
+            choice[i]             = CMD_PRECHARGE;
+            choice_address[i][10] = 1'b1;
+          end
+        end else if (refresh_go) begin
+          choice[i] = CMD_REFRESH;
+        end
+
+      // Close banks that no access needs
+      end else if (spare_any[i]) begin
+        choice[i]      = CMD_PRECHARGE;
+        choice_bank[i] = spare_bank[i];
+
+      // Open the next page ahead of the page change
+      end else if (lookahead_go[i]) begin
+        choice[i]         = CMD_ACTIVE;
+        choice_bank[i]    = entry_next_page[i][1:0];
+        choice_address[i] = entry_next_page[i][14:2];
+
+      // Serve the write stream, or a read when there is nothing to write
+      end else if (entry_valid[i]) begin
+        choice_bank[i] = entry_address[i][10:9];
+        if (write_go[i]) begin
+          choice[i]         = CMD_WRITE;
+          choice_address[i] = {4'd0, entry_address[i][8:0]};
+        end else if (target_close[i]) begin
+          choice[i] = CMD_PRECHARGE;
+        end else if (target_open[i]) begin
+          choice[i]         = CMD_ACTIVE;
+          choice_address[i] = entry_address[i][23:11];
+        end
+      end else if (i == 0 && read_available) begin
+        choice_bank[i] = read_target[10:9];
+        if (read_go) begin
+          choice[i]         = CMD_READ;
+          choice_address[i] = {4'd0, read_target[8:0]};
+        end else if (read_close) begin
+          choice[i] = CMD_PRECHARGE;
+        end else if (read_open) begin
+          choice[i]         = CMD_ACTIVE;
+          choice_address[i] = read_target[23:11];
+        end
+      end
+    end
+
+    settled = since_mode >= 4'(T_MRD) && !command_mode;
+
+    next_command        = CMD_NOP;
+    next_bank           = '0;
+    next_address_field  = '0;
+    next_refresh_wanted = refreshing;
+
+    // Follow every command other than WRITE with three NOPs, so the judgements above, made
+    // from the bank state two commands back, stay exact
+    settled_quiet = command_quiet && command_quiet_before && command_quiet_earlier;
+    if (settled_quiet) begin
+      case (init_state)
+        INIT_PRECHARGE: begin
+          next_command           = CMD_PRECHARGE;
+          next_address_field[10] = 1'b1;
+        end
+
+        INIT_REFRESH: if (refresh_go) next_command = CMD_REFRESH;
+
+        INIT_MODE: if (mode_go) begin
+          next_command       = CMD_MODE;
+          next_address_field = MODE_VALUE;
+        end
+
+        RUN: begin
+          next_command        = choice[command_write];
+          next_bank           = choice_bank[command_write];
+          next_address_field  = choice_address[command_write];
+          next_refresh_wanted = choice_refresh_wanted[command_write];
+        end
+
+        default: next_command = CMD_NOP;
+      endcase
+    end
+  end
+
+  // Initialization and refresh sequence
+  logic [$clog2(POWER_UP_CYCLES+1)-1:0] power_up_count;
+  logic [3:0] init_refresh_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      init_state         <= POWER_UP;
+      power_up_count     <= ($clog2(POWER_UP_CYCLES+1))'(POWER_UP_CYCLES);
+      init_refresh_count <= '0;
+      refreshing         <= 1'b0;
+      ready              <= 1'b0;
+    end else begin
+      case (init_state)
+        POWER_UP: begin
+          if (power_up_count == '0) init_state <= INIT_PRECHARGE;
+          else                      power_up_count <= power_up_count - 1'b1;
+        end
+
+        INIT_PRECHARGE: if (next_command == CMD_PRECHARGE) init_state <= INIT_REFRESH;
+
+        INIT_REFRESH: begin
+          if (next_command == CMD_REFRESH) begin
+            init_refresh_count <= init_refresh_count + 4'd1;
+            if (init_refresh_count == 4'(INIT_REFRESHES - 1)) init_state <= INIT_MODE;
+          end
+        end
+
+        INIT_MODE: if (next_command == CMD_MODE) init_state <= INIT_SETTLE;
+
+        INIT_SETTLE: begin
+          if (settled) begin
+            init_state <= RUN;
+            ready      <= 1'b1;
+          end
+        end
+
+        RUN: if (settled_quiet) refreshing <= next_refresh_wanted && next_command != CMD_REFRESH;
+
+        default: init_state <= POWER_UP;
+      endcase
+    end
+  end
+
+  // Command register and the bank state it leaves
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      command            <= CMD_NOP;
+      command_bank       <= '0;
+      command_address    <= '0;
+      command_write      <= 1'b0;
+      command_read       <= 1'b0;
+      command_refresh    <= 1'b0;
+      command_mode       <= 1'b0;
+      command_quiet      <= 1'b1;
+      command_quiet_before <= 1'b1;
+      command_quiet_earlier <= 1'b1;
+      command_write_bank     <= '0;
+      command_activate_bank  <= '0;
+      command_precharge_bank <= '0;
+      bank_open         <= '0;
+      for (int b = 0; b < 4; b++) bank_row[b] <= '0;
+    end else begin
+      command         <= next_command;
+      command_bank    <= next_bank;
+      command_address <= next_address_field;
+      command_write   <= next_command == CMD_WRITE;
+      command_read    <= next_command == CMD_READ;
+      command_refresh <= next_command == CMD_REFRESH;
+      command_mode    <= next_command == CMD_MODE;
+      command_quiet   <= next_command == CMD_NOP || next_command == CMD_WRITE;
+      command_quiet_before <= command_quiet;
+      command_quiet_earlier <= command_quiet_before;
+      for (int b = 0; b < 4; b++) begin
+        command_write_bank[b]     <= next_command == CMD_WRITE && next_bank == 2'(b);
+        command_activate_bank[b]  <= next_command == CMD_ACTIVE && next_bank == 2'(b);
+        command_precharge_bank[b] <= next_command == CMD_PRECHARGE && (next_address_field[10] || next_bank == 2'(b));
+      end
+
+      case (command)
+        CMD_ACTIVE: begin
+          bank_open[command_bank] <= 1'b1;
+          bank_row[command_bank]  <= command_address;
+        end
+        CMD_PRECHARGE: begin
+          for (int b = 0; b < 4; b++)
+            if (command_address[10] || command_bank == 2'(b)) bank_open[b] <= 1'b0;
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  // Timers since each issued command, saturating
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      since_activate_any <= '1;
+      since_read         <= '1;
+      since_refresh      <= '1;
+      since_mode         <= '1;
+      refresh_count      <= '0;
+      for (int b = 0; b < 4; b++) begin
+        since_activate[b]  <= '1;
+        since_precharge[b] <= '1;
+        since_write[b]     <= '1;
+      end
+    end else begin
+      if (since_activate_any != '1) since_activate_any <= since_activate_any + 4'd1;
+      if (since_read != '1)         since_read         <= since_read + 4'd1;
+      if (since_refresh != '1)      since_refresh      <= since_refresh + 4'd1;
+      if (since_mode != '1)         since_mode         <= since_mode + 4'd1;
+      if (refresh_count != '1)      refresh_count      <= refresh_count + 10'd1;
+      for (int b = 0; b < 4; b++) begin
+        if (since_activate[b] != '1)  since_activate[b]  <= since_activate[b] + 4'd1;
+        if (since_precharge[b] != '1) since_precharge[b] <= since_precharge[b] + 4'd1;
+        if (since_write[b] != '1)     since_write[b]     <= since_write[b] + 4'd1;
+      end
+
+      case (command)
+        CMD_ACTIVE: begin
+          since_activate[command_bank] <= 4'd1;
+          since_activate_any           <= 4'd1;
+        end
+        CMD_PRECHARGE: begin
+          for (int b = 0; b < 4; b++)
+            if (command_address[10] || command_bank == 2'(b)) since_precharge[b] <= 4'd1;
+        end
+        CMD_WRITE:   since_write[command_bank] <= 4'd1;
+        CMD_READ:    since_read                <= 4'd1;
+        CMD_REFRESH: begin
+          since_refresh <= 4'd1;
+          refresh_count <= '0;
+        end
+        CMD_MODE:    since_mode                <= 4'd1;
+        default: ;
+      endcase
+    end
+  end
+
+  // Held command and write word ahead of the I/O registers
+  logic [3:0]  command_held;
+  logic [1:0]  bank_held;
+  logic [12:0] address_held;
+  logic [31:0] data_held;
+  logic        write_held;
+  logic        cke_held;
+  logic        dq_drive;
+  logic [READ_LATENCY-1:0] read_pipe;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      command_held <= CMD_INHIBIT;
+      bank_held    <= '0;
+      address_held <= '0;
+      write_held   <= 1'b0;
+      cke_held     <= 1'b0;
+      dq_drive     <= 1'b0;
+      read_pipe    <= '0;
+    end else begin
+      command_held <= command;
+      bank_held    <= command_bank;
+      address_held <= command_address;
+      write_held   <= command_write;
+      cke_held     <= 1'b1;
+      dq_drive     <= write_held;
+      read_pipe    <= {read_pipe[READ_LATENCY-2:0], command_read};
+    end
+  end
+
+  always_ff @(posedge clk) data_held <= data_memory[data_read_pointer];
+
+  assign write_taken     = command_write;
+  assign write_idle      = !(|entry_valid) && !push_valid && !command_write && !write_held && !dq_drive;
+  assign read_data_valid = read_pipe[READ_LATENCY-1];
+  assign read_idle       = !(|read_pipe) && !read_pending && !command_read;
+
+  // Output registers in the I/O cells
+  logic [31:0] dq_out;
+  logic [31:0] dq_in;
+  /* verilator lint_off UNUSEDSIGNAL */
+  // The falling-edge samples are not used at single data rate
+  logic [31:0] dq_in_fall;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [19:0] control_word;
+  logic [19:0] control_out;
+
+  ODDRX1F clock_register (.SCLK(clk_shifted), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(sd_clk));
+
+  assign control_word = {cke_held, command_held, bank_held, address_held};
+  assign {sd_cke, sd_cs_n, sd_ras_n, sd_cas_n, sd_we_n, sd_ba, sd_addr} = control_out;
+
+  for (genvar i = 0; i < 20; i++) begin : g_control
+    ODDRX1F control_register (.SCLK(clk), .RST(1'b0), .D0(control_word[i]), .D1(control_word[i]), .Q(control_out[i]));
+  end
+
+  assign sd_dqm = 4'b0000;
+
+  // Data registers in the I/O cells, with the output enable beside them
+  for (genvar i = 0; i < 32; i++) begin : g_data
+    ODDRX1F data_register (.SCLK(clk), .RST(1'b0), .D0(data_held[i]), .D1(data_held[i]), .Q(dq_out[i]));
+    IDDRX1F capture_register (.D(sd_dq[i]), .SCLK(clk), .RST(1'b0), .Q0(dq_in[i]), .Q1(dq_in_fall[i]));
+    assign sd_dq[i] = dq_drive ? dq_out[i] : 1'bz;
+  end
+
+  always_ff @(posedge clk) read_data <= dq_in;
+
+endmodule
