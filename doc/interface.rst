@@ -162,9 +162,11 @@ zero and are ignored on write.
        3 framing, 4 oversize, 5 link down, 6 first drop), timestamp bits
        47..32 in bits 15..0
 
-Counters count while capturing, wrap at 2^32 and are cleared at start and by the
-clear bit. The error log keeps the oldest 16 entries and drops later ones until
-entries are removed.
+Counters and error logs count while capturing and while draining, so the drops
+of records stamped before ``T1`` that close after the stop are counted and reach
+the capture end record. Counters wrap at 2^32 and are cleared at an accepted
+start and by the clear bit. The error log keeps the oldest 16 entries and drops
+later ones until entries are removed.
 
 Ports
 -----

@@ -130,7 +130,7 @@ module registers #(
         for (int i = 0; i < 12; i++) begin
           if (clear_now) begin
             counter[d][i] <= '0;
-          end else if (capturing) begin
+          end else if (!idle) begin
             if (i == int'(OFFSET_DROPPED_PACKETS))
               counter[d][i] <= counter[d][i] + 32'(dropped_packets_add[d]);
             else if (i == int'(OFFSET_DROPPED_SYMBOLS))
@@ -158,7 +158,7 @@ module registers #(
     logic        push;
     logic        pop;
 
-    assign push = capturing && error_valid[d] && (log_level[d] != 5'd16) && !clear_now;
+    assign push = !idle && error_valid[d] && (log_level[d] != 5'd16) && !clear_now;
     assign pop  = log_remove_write && (direction == d[0]) && (log_level[d] != 5'd0);
 
     always_ff @(posedge clk) begin
