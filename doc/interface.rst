@@ -84,7 +84,7 @@ zero and are ignored on write.
    * - ``04``
      - ``TRACE_LIMIT``
      - read, write when idle
-     - trace size in words, 4,096 to 33,554,432, a multiple of 16; reset value
+     - trace size in words, 32,768 to 33,554,432, a multiple of 16; reset value
        33,554,432 (128 MB)
    * - ``05``
      - ``TRACE_LENGTH``

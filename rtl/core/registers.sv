@@ -69,7 +69,8 @@ module registers #(
 
   localparam logic [12:0] TRUNCATE_RESET  = 13'd256;
   localparam logic [12:0] TRUNCATE_MAX    = 13'd4096;
-  localparam logic [25:0] LIMIT_MIN       = 26'd4096;
+  // Keep the minimum above the final reserve of 22,686 words
+  localparam logic [25:0] LIMIT_MIN       = 26'd32768;
   localparam logic [25:0] LIMIT_MAX       = 26'd33554432;
 
   // Lost input FIFO blocks count as dropped symbol times, five per block
@@ -243,7 +244,7 @@ module registers #(
                 truncate <= {reg_write_data[12:2], 2'b00};
             end
 
-            // Clamp into 4,096 to 33,554,432 words and drop bits 3..0
+            // Clamp into 32,768 to 33,554,432 words and drop bits 3..0
             ADDRESS_TRACE_LIMIT: begin
               if (!reg_write)
                 reg_read_data <= {6'd0, trace_limit};

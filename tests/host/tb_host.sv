@@ -346,11 +346,11 @@ module tb_host;
 
     $display("trace limit");
     expect_read(8'h04, 32'd33554432, 8'd0, "TRACE_LIMIT resets to 33,554,432");
-    expect_write(8'h04, 32'd5000, 8'd0, "TRACE_LIMIT write 5000");
-    expect_read(8'h04, 32'd4992, 8'd0, "TRACE_LIMIT rounds down to a multiple of 16");
-    check(trace_limit == 26'd4992, "trace_limit output follows TRACE_LIMIT");
+    expect_write(8'h04, 32'd50007, 8'd0, "TRACE_LIMIT write 50007");
+    expect_read(8'h04, 32'd50000, 8'd0, "TRACE_LIMIT rounds down to a multiple of 16");
+    check(trace_limit == 26'd50000, "trace_limit output follows TRACE_LIMIT");
     expect_write(8'h04, 32'd100, 8'd0, "TRACE_LIMIT write 100");
-    expect_read(8'h04, 32'd4096, 8'd0, "TRACE_LIMIT clamps up to 4,096");
+    expect_read(8'h04, 32'd32768, 8'd0, "TRACE_LIMIT clamps up to 32,768");
     expect_write(8'h04, 32'hFFFF_FFFF, 8'd0, "TRACE_LIMIT write all ones");
     expect_read(8'h04, 32'd33554432, 8'd0, "TRACE_LIMIT clamps down to 33,554,432");
     expect_write(8'h04, 32'd65551, 8'd0, "TRACE_LIMIT write 65,551");
