@@ -36,14 +36,40 @@ symbol-time slots, one valid bit per slot and a status bit.
    * - ``111``
      - front-end lock (1 while the front end holds symbol lock on all lanes)
 
-Slot 0 is the earliest symbol time in the word. The forwarded clock pair carries
-the 7-bit pattern ``1100011`` (bit 0 first), which the receive unit uses for word
-alignment. Symbols arrive 8b/10b decoded but still scrambled, with the link's
-lane-to-lane skew. The front end marks unused slots invalid. This interface is
+Slot 0 is the earliest symbol time in the word. The forwarded clock pair only
+clocks the receive PLL, and its phase against the word boundary is not used. The
+word boundary is found from the data (see Word alignment). Symbols arrive 8b/10b
+decoded but still scrambled, with the link's lane-to-lane skew. The front end marks unused slots invalid. This interface is
 assumed: the front-end board is outside this design.
 
 Receive path
 ------------
+
+Word alignment
+~~~~~~~~~~~~~~
+
+The receive unit finds the word boundary from COM (K flag set, data ``BC``),
+which is never scrambled. It tries one bit position of the 7-bit word at a time
+and moves to the next with a one-bit slip of the word divider and the
+deserializers (ALIGNWD). After each slip, and after a word-domain reset, it waits
+16 words and then watches windows of eight valid slots, opened as in Lane deskew.
+A window is full when all four lanes see COM in it.
+
+* A position is accepted after two full windows in a row, with no window between
+  them that missed a lane, within 4,096 words of the start of its trial.
+* Otherwise the unit slips one bit and tries again. The seven positions take at
+  most 7 x 4,112 words (336 us).
+* Once aligned, ``pattern_mismatch`` is raised after 16,384 words (191 us)
+  without a full window, and held until the word domain is reset.
+
+At a wrong position each lane shows a false COM with a chance of about 2\ :sup:`-9`
+per slot in scrambled data. A window opened by one false COM is full with a chance
+of about (8 x 2\ :sup:`-9`)\ :sup:`3` = 2\ :sup:`-18`, and two full windows in a row
+with about 2\ :sup:`-36`. At about 100 windows per trial, a wrong position is taken
+with a chance near 10\ :sup:`-9`. A wrong position that is taken anyway shows no
+full window afterwards, so ``pattern_mismatch`` takes the link down and the search
+starts again. SKP ordered sets come at most 1,538 symbol times apart, so the right
+position sees two full windows in about 1,100 words.
 
 Descrambling
 ~~~~~~~~~~~~

@@ -27,7 +27,6 @@ module rx_direction #(
   logic         edge_stop;
   logic         align_word;
   logic [111:0] word;
-  logic [6:0]   clock_bits;
 
   rx_phy phy (
     .clk_p         (clk_p),
@@ -37,8 +36,7 @@ module rx_direction #(
     .align_word    (align_word),
     .pll_lock      (pll_lock_raw),
     .word_clk      (word_clk),
-    .word          (word),
-    .clock_bits    (clock_bits)
+    .word          (word)
   );
 
   // Start the edge clock and divider after lock
@@ -92,7 +90,7 @@ module rx_direction #(
   rx_word_align align (
     .clk              (word_clk),
     .rst_n            (word_rst_n),
-    .clock_bits       (clock_bits),
+    .word             (word),
     .align_word       (align_word),
     .word_locked      (word_locked),
     .pattern_mismatch (mismatch_word)

@@ -14,8 +14,7 @@ module rx_phy #(
   input  logic         align_word,     // word clock domain pulse
   output logic         pll_lock,
   output logic         word_clk,
-  output logic [111:0] word,           // bit 7*p + t is bit t of pair p
-  output logic [6:0]   clock_bits
+  output logic [111:0] word            // bit 7*p + t is bit t of pair p
 );
 
   logic feedback;
@@ -86,33 +85,23 @@ module rx_phy #(
     .CDIVX   (word_clk)
   );
 
-  // Deserialize the data pairs and the clock pair alike
-  logic [16:0] pair_in;
-  logic [6:0]  slice [17];
-
-  assign pair_in = {clk_p, data_p};
-
-  for (genvar pair = 0; pair < 17; pair++) begin : g_pair
+  // Deserialize the data pairs. The clock pad must feed the PLL alone, because
+  // nextpnr packs an IDDR71B only when its pad net has no other load.
+  for (genvar pair = 0; pair < 16; pair++) begin : g_pair
     IDDR71B #(.GSR("DISABLED")) deserializer (
-      .D       (pair_in[pair]),
+      .D       (data_p[pair]),
       .SCLK    (word_clk),
       .ECLK    (edge_clk),
       .RST     (divider_reset),
       .ALIGNWD (align_word),
-      .Q0      (slice[pair][0]),
-      .Q1      (slice[pair][1]),
-      .Q2      (slice[pair][2]),
-      .Q3      (slice[pair][3]),
-      .Q4      (slice[pair][4]),
-      .Q5      (slice[pair][5]),
-      .Q6      (slice[pair][6])
+      .Q0      (word[7*pair + 0]),
+      .Q1      (word[7*pair + 1]),
+      .Q2      (word[7*pair + 2]),
+      .Q3      (word[7*pair + 3]),
+      .Q4      (word[7*pair + 4]),
+      .Q5      (word[7*pair + 5]),
+      .Q6      (word[7*pair + 6])
     );
   end
-
-  always_comb begin
-    for (int pair = 0; pair < 16; pair++) word[7 * pair +: 7] = slice[pair];
-  end
-
-  assign clock_bits = slice[16];
 
 endmodule

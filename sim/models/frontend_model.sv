@@ -14,6 +14,7 @@ module frontend_model #(
   output logic        finished
 );
 
+  // Clock waveform per word, bit 0 first. Its phase against the word is not used by the receiver.
   localparam logic [6:0] CLOCK_PATTERN = 7'b1100011;
   localparam int LINE_SYMBOLS = 0;
   localparam int LINE_DOWN    = 1;
@@ -27,17 +28,32 @@ module frontend_model #(
   string      time_file;
   real        word_ppm;
   real        link_ppm;
+  int         data_delay;
+  int         slip_at;
+  int         slip_bits;
+  int         passes;
+  logic       slip_done;
 
-  // Take files and clock offsets from the command line
+  // Take files, clock offsets, the data delay against the clock and a word
+  // boundary slip from the command line
   initial begin
-    wire_file = {"wire_", NAME, ".txt"};
-    time_file = "";
-    word_ppm  = WORD_PPM;
-    link_ppm  = LINK_PPM;
+    wire_file  = {"wire_", NAME, ".txt"};
+    time_file  = "";
+    word_ppm   = WORD_PPM;
+    link_ppm   = LINK_PPM;
+    data_delay = 0;
+    slip_at    = -1;
+    slip_bits  = 1;
+    passes     = 1;
+    slip_done  = 1'b0;
     void'($value$plusargs({"wire_", NAME, "=%s"}, wire_file));
     void'($value$plusargs({"time_", NAME, "=%s"}, time_file));
     void'($value$plusargs({"word_ppm_", NAME, "=%f"}, word_ppm));
     void'($value$plusargs({"link_ppm_", NAME, "=%f"}, link_ppm));
+    void'($value$plusargs({"bit_delay_", NAME, "=%d"}, data_delay));
+    void'($value$plusargs({"slip_at_", NAME, "=%d"}, slip_at));
+    void'($value$plusargs({"slip_bits_", NAME, "=%d"}, slip_bits));
+    void'($value$plusargs({"passes_", NAME, "=%d"}, passes));
   end
 
   // Read the wire stream
@@ -96,14 +112,19 @@ module frontend_model #(
   int     time_handle;
   int     stop_symbols;
   int     slots;
-  logic [111:0] word;
+  int     pass;
+  logic [111:0]     word;
+  logic [7:0][15:0] data_history;
 
-  // Send the word bit by bit, earliest bit first
+  // Send the word bit by bit, earliest bit first, with the data pairs
+  // data_delay bit times behind the clock
   task automatic send_word();
     for (int t = 0; t < 7; t++) begin
       if (word_start + t * bit_period > $realtime) #(word_start + t * bit_period - $realtime);
       clk_p = CLOCK_PATTERN[t];
-      for (int p = 0; p < 16; p++) data_p[p] = word[7 * p + t];
+      for (int p = 0; p < 16; p++) data_history[0][p] = word[7 * p + t];
+      data_p       = data_history[data_delay];
+      data_history = {data_history[6:0], 16'd0};
     end
     word_start = word_start + word_period;
   endtask
@@ -124,8 +145,27 @@ module frontend_model #(
     word_start     = START_NS;
     line           = 0;
     symbol_index   = 0;
+    pass           = 1;
+    data_history   = '0;
+    if (data_delay < 0 || data_delay > 7) $fatal(1, "frontend_model: bit delay %0d outside 0 to 7", data_delay);
+    if (data_delay != 0) $display("frontend_model: %s data %0d bit times behind the clock", wire_file, data_delay);
 
     forever begin
+      // Move the word boundary of the data against the clock once
+      if (slip_at >= 0 && symbol_index >= slip_at && !slip_done) begin
+        slip_done  = 1'b1;
+        data_delay = data_delay + slip_bits;
+        if (data_delay < 0 || data_delay > 7) $fatal(1, "frontend_model: bit delay %0d outside 0 to 7", data_delay);
+        $display("frontend_model: %s word boundary slipped by %0d bits at %0.1f ns, symbol time %0d",
+                 wire_file, slip_bits, $realtime, symbol_index);
+      end
+
+      // Start the stream again for another pass
+      if (line >= line_count && pass < passes) begin
+        line = 0;
+        pass++;
+      end
+
       // Fill the word at the link's symbol rate
       word         = '0;
       word[111]    = 1'b1;
@@ -135,7 +175,7 @@ module frontend_model #(
       while (slots < 3 && credit >= 1.0 && line < line_count && line_kind[line] == LINE_SYMBOLS) begin
         for (int l = 0; l < 4; l++) word[36 * slots + 9 * l +: 9] = line_symbol[line][l];
         word[108 + slots] = 1'b1;
-        if (time_handle != 0) $fdisplay(time_handle, "%0d %0.4f", symbol_index, word_start);
+        if (time_handle != 0) $fdisplay(time_handle, "%0d %0.4f", symbol_index, word_start + data_delay * bit_period);
         symbol_index++;
         slots++;
         line++;
@@ -145,7 +185,7 @@ module frontend_model #(
         stop_symbols = line_value[line];
         line++;
       end
-      if (line >= line_count && !finished) begin
+      if (line >= line_count && pass == passes && !finished) begin
         finished = 1'b1;
         if (time_handle != 0) $fclose(time_handle);
         time_handle = 0;

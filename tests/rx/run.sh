@@ -80,9 +80,13 @@ build_icarus() {
   ! grep -qi "warning\|sorry" "$OUT/icarus_build.log"
 }
 
-# Run one case and check its blocks
+# Run one case and check its blocks. Extra arguments go first, because a
+# simulator takes the first match of a plusarg. The data go one bit time behind the
+# clock, which in both simulators puts the word boundary on the divider's first
+# bit position, so that the short cases lock within their training sets.
 run_case() {
   local simulator=$1 name=$2 expect_down=$3 timeout=$4
+  shift 4
   local dir=$OUT/$simulator/$name
   local command
   mkdir -p "$dir"
@@ -92,11 +96,12 @@ run_case() {
   else
     command=(vvp -n "$OUT/icarus/tb_rx.vvp")
   fi
-  (cd "$dir" && timeout "$timeout" "${command[@]}" \
-      +wire_a="$CASES/wire_${name}_a.txt" +wire_b="$CASES/wire_${name}_b.txt" \
+  (cd "$dir" && timeout "$timeout" "${command[@]}" "$@" \
+      +wire_a="$CASES/wire_${name%%_*}_a.txt" +wire_b="$CASES/wire_${name%%_*}_b.txt" \
       +time_a=time_a.txt +time_b=time_b.txt +blocks_a=blocks_a.txt +blocks_b=blocks_b.txt \
       +word_ppm_a=100 +link_ppm_a=300 +word_ppm_b=-100 +link_ppm_b=-300 +core_ppm=50 \
-      +expect_down="$expect_down" +timeout_us=60) 2>&1 | tee "$dir/sim.log" | grep -v "blocks at"
+      +bit_delay_a=1 +bit_delay_b=1 +expect_down="$expect_down" +timeout_us=60) 2>&1 |
+    tee "$dir/sim.log" | grep -v "blocks at"
   [ "${PIPESTATUS[0]}" -eq 0 ] && grep "^[0-9]* passed, [0-9]* failed$" "$dir/sim.log" | tail -1 | grep -q " 0 failed$"
 }
 
@@ -122,6 +127,17 @@ for simulator in $SIMULATORS; do
   step "$simulator skew case blocks" check_case "$simulator" skew
   step "$simulator clock-stop case simulation" run_case "$simulator" stop 1 1200
   step "$simulator clock-stop case blocks" check_case "$simulator" stop
+
+  # Start one and two bit positions off, with the skew case sent 14 times over
+  step "$simulator wrong initial bit position" run_case "$simulator" skew_offset 0 3600 \
+    +bit_delay_a=2 +bit_delay_b=3 +passes_a=14 +passes_b=14 +min_slips=1 +check_content=1 +timeout_us=200
+
+  # Move the word boundary by a bit on both directions after about 12 us. The
+  # front end's lock bit, which the slip garbles too, is masked so that the loss
+  # is found by the COM check alone, 16,384 words later.
+  step "$simulator word boundary slip" run_case "$simulator" skew_slip 1 7200 \
+    +slip_at_a=3000 +slip_at_b=3000 +passes_a=60 +passes_b=60 +expect_cause=04 +check_content=1 +mask_lock=1 \
+    +timeout_us=700
 done
 
 echo "$PASSED passed, $FAILED failed"

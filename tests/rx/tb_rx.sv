@@ -5,14 +5,26 @@ module tb_rx;
 
   real core_ppm;
   int  expect_down;
+  int  expect_cause;
+  int  min_slips;
+  int  check_content;
+  int  mask_lock;
   real timeout_us;
 
   initial begin
-    core_ppm    = 0.0;
-    expect_down = 0;
-    timeout_us  = 300.0;
+    core_ppm      = 0.0;
+    expect_down   = 0;
+    expect_cause  = -1;
+    min_slips     = 0;
+    check_content = 0;
+    mask_lock     = 0;
+    timeout_us    = 300.0;
     void'($value$plusargs("core_ppm=%f", core_ppm));
     void'($value$plusargs("expect_down=%d", expect_down));
+    void'($value$plusargs("expect_cause=%h", expect_cause));
+    void'($value$plusargs("min_slips=%d", min_slips));
+    void'($value$plusargs("check_content=%d", check_content));
+    void'($value$plusargs("mask_lock=%d", mask_lock));
     void'($value$plusargs("timeout_us=%f", timeout_us));
   end
 
@@ -112,7 +124,7 @@ module tb_rx;
       .pll_locked         (pll_locked),
       .clock_active       (clock_active),
       .pattern_mismatch   (pattern_mismatch),
-      .frontend_lock      (frontend_lock),
+      .frontend_lock      (frontend_lock || mask_lock != 0),
       .aligned            (aligned),
       .block_available    (block_available),
       .timebase           (timebase),
@@ -131,6 +143,10 @@ module tb_rx;
     assign block_read = block_available && !(event_valid && event_is_up);
 
     int          handle;
+    int          slips;
+    int          first_slips;
+    int          full_com;
+    int          checked_blocks;
     int          blocks;
     int          downs;
     int          ups;
@@ -149,12 +165,43 @@ module tb_rx;
         $fatal(1);
       end
       blocks     = 0;
+      slips      = 0;
+      first_slips    = -1;
+      full_com       = 0;
+      checked_blocks = 0;
       downs      = 0;
       ups        = 0;
       have_last  = 1'b0;
       last_stamp = '0;
       worst_lag  = '0;
     end
+
+    // Count bit slips of the word divider
+    always @(posedge receive.align_word) slips++;
+
+    // Skip the stamp and drain checks between a slip of the front end's word
+    // boundary and the link-down, because misaligned valid bits keep coming
+    logic garbled;
+
+    assign garbled = frontend.slip_done && downs == 0;
+
+    // Check that COM comes on every lane or none, and that every K symbol is known
+    task automatic check_symbols(input logic [227:0] block);
+      logic [8:0] symbol;
+      int         coms;
+      for (int k = 0; k < 5; k++) begin
+        coms = 0;
+        for (int l = 0; l < 4; l++) begin
+          symbol = block[48 + 36*k + 9*l +: 9];
+          if (symbol == 9'h1BC) coms++;
+          check(!symbol[8] || symbol == 9'h1BC || symbol == 9'h11C || symbol == 9'h1FB ||
+                symbol == 9'h15C || symbol == 9'h1FD || symbol == 9'h17C,
+                $sformatf("%s K symbol %03h known", NAME, symbol));
+        end
+        check(coms == 0 || coms == 4, $sformatf("%s COM on %0d lanes of a symbol time", NAME, coms));
+        if (coms == 4) full_com++;
+      end
+    endtask
 
     // Log blocks and events, check stamps on the way
     always @(posedge core_clk) begin
@@ -163,29 +210,38 @@ module tb_rx;
         event_done <= 1'b1;
         if (event_is_up) begin
           ups++;
+          if (first_slips < 0) first_slips = slips;
           $fdisplay(handle, "U %012h", event_stamp);
-          $display("tb_rx: %s link up at %0t, stamp %0d", NAME, $time, event_stamp);
+          $display("tb_rx: %s link up at %0t, stamp %0d, %0d bit slips so far", NAME, $time, event_stamp, slips);
         end else begin
           downs++;
           $fdisplay(handle, "D %012h %02h", event_stamp, event_cause);
           $display("tb_rx: %s link down at %0t, stamp %0d, cause %05b", NAME, $time, event_stamp, event_cause);
           check(event_cause != 0, {NAME, " link-down cause"});
+          if (expect_cause >= 0)
+            check(event_cause == 5'(expect_cause), $sformatf("%s link-down cause %05b, expected %05b",
+                                                             NAME, event_cause, 5'(expect_cause)));
         end
         have_last = 1'b0;
       end
-      if (core_rst_n && parser_flush) check(!block_available, {NAME, " input FIFO drained before flush"});
+      if (core_rst_n && parser_flush && !garbled) check(!block_available, {NAME, " input FIFO drained before flush"});
       if (core_rst_n && fifo_overflow) check(1'b0, {NAME, " input FIFO overflow"});
       if (core_rst_n && block_valid) begin
         blocks++;
         $fdisplay(handle, "B %012h %09h %09h %09h %09h %09h", block_data[47:0],
                   block_data[48 +: 36], block_data[84 +: 36], block_data[120 +: 36],
                   block_data[156 +: 36], block_data[192 +: 36]);
-        if (have_last) begin
+        if (check_content != 0 && (!frontend.slip_done || (downs != 0 && ups > downs))) begin
+          check_symbols(block_data);
+          checked_blocks++;
+        end
+        if (have_last && !garbled) begin
           check(block_data[47:0] >= last_stamp + 48'd3 && block_data[47:0] <= last_stamp + 48'd7,
                 $sformatf("%s block stamp step %0d", NAME, block_data[47:0] - last_stamp));
         end
-        check(block_data[47:0] >= lagged_timebase,
-              $sformatf("%s block stamp %0d behind lagged timebase %0d", NAME, block_data[47:0], lagged_timebase));
+        if (!garbled)
+          check(block_data[47:0] >= lagged_timebase,
+                $sformatf("%s block stamp %0d behind lagged timebase %0d", NAME, block_data[47:0], lagged_timebase));
         if (timebase - block_data[47:0] > worst_lag && timebase > block_data[47:0])
           worst_lag = timebase - block_data[47:0];
         last_stamp = block_data[47:0];
@@ -205,6 +261,15 @@ module tb_rx;
     check(g_direction[1].downs == expect_down, $sformatf("B link-down count %0d", g_direction[1].downs));
     check(g_direction[0].blocks > 100, $sformatf("A block count %0d", g_direction[0].blocks));
     check(g_direction[1].blocks > 100, $sformatf("B block count %0d", g_direction[1].blocks));
+    check(g_direction[0].first_slips >= min_slips, $sformatf("A bit slips before the first link-up %0d", g_direction[0].first_slips));
+    check(g_direction[1].first_slips >= min_slips, $sformatf("B bit slips before the first link-up %0d", g_direction[1].first_slips));
+    if (check_content != 0) begin
+      $display("tb_rx: A %0d blocks checked, %0d COM symbol times, B %0d blocks checked, %0d COM symbol times",
+               g_direction[0].checked_blocks, g_direction[0].full_com,
+               g_direction[1].checked_blocks, g_direction[1].full_com);
+      check(g_direction[0].full_com > 20, "A COM symbol times in checked blocks");
+      check(g_direction[1].full_com > 20, "B COM symbol times in checked blocks");
+    end
     $display("tb_rx: A %0d blocks, B %0d blocks, largest timebase lead over a stamp at read %0d and %0d units",
              g_direction[0].blocks, g_direction[1].blocks, g_direction[0].worst_lag, g_direction[1].worst_lag);
     $fclose(g_direction[0].handle);

@@ -23,6 +23,7 @@ LUT4 is the synthesis count of LUT4 cells plus two per CCU2C carry cell. TRELLIS
 | 5 | deskew, gearbox and stamp counter rewritten (below) | 103.12 MHz | 155.79 MHz | 5,123 | 5,197 | 2,531 | 7 |
 | 6 | descrambler symbols classified a cycle ahead | 129.85 MHz | 186.88 MHz | 4,414 | 4,488 | 2,715 | 7 |
 | 7 | pipeline flush before a clock stop (below) | 126.09 MHz | 178.83 MHz | 4,666 | 4,740 | 2,727 | 7 |
+| 8 | word alignment on COM instead of the clock pair (below) | 130.48 MHz | 168.44 MHz | 4,864 | 4,950 | 2,757 | 7 |
 
 Run 6 meets 114 MHz on both clocks, with 14% of margin on the word clock, and uses 17% fewer LUT4 than run 4. Run 7 still meets both, with 11% of margin on the word clock.
 
@@ -57,6 +58,19 @@ Info: Max frequency for clock 'core_clk': 178.83 MHz (PASS at 114.00 MHz)
 
 In the receive testbench (`tests/rx/run.sh`, Verilator and Icarus), every logical symbol time of each segment now arrives, including the EIOS that ends the segment before the stop. After it come the symbol times that lane 0 still carried while the later lanes finished (3 on direction A with lane delays 3, 4, 5 and 6, none on B) and 1 to 4 padding idle symbol times. The last block was written 15 and 16 word clocks after the word with the last valid slot, inside the 32 quiet word clocks that the front-end model now sends before a stop. The largest timebase lead over a block's stamp at read rose from 37 units to 49, because a flushed block waits for the quiet words before it is written.
 
+## Word alignment on COM
+
+Packing the whole image stopped with `ERROR: IDDR71B 'path[1].receive.phy.g_pair[16].deserializer' D input must be connected only to a top level input`. The clock pad drove both the PLL input and a 17th IDDR71B that read the clock pattern, and nextpnr-ecp5 packs an IDDR71B only when its pad net has no other load. Run 8 removes that deserializer. `rx_word_align` now tries one bit position at a time and takes it after two full COM windows in a row within 4,096 words, as the specification states under Word alignment. The stub no longer has a clock-bits output and folds its control inputs into pair 0.
+
+Run 8 meets 114 MHz on both clocks, with 14% of margin on the word clock, on seed 1 only. The new logic costs about 200 LUT4 and 30 flip-flops.
+
+```
+Info: Max frequency for clock    'clk_p': 130.48 MHz (PASS at 114.00 MHz)
+Info: Max frequency for clock 'core_clk': 168.44 MHz (PASS at 114.00 MHz)
+```
+
+A probe with both real `rx_direction` instances, including `rx_phy`, on the pins of `constraints/analyzer_top.lpf` packed with `nextpnr-ecp5 --pack-only` and no error, with each data IDDR71B on its pad. In the receive testbench, direction B took 6 slips to lock after the word boundary slip case's reset, 289 us of search.
+
 ## Resources
 
 The unit is still well above the 1,800 LUTs that the requirements estimate for one receive direction. What remains is mostly the five lane delays (about 300 LUT4 each), the gearbox (about 1,100) and the stamp arithmetic. The added pipeline stages cost about 460 flip-flops.
@@ -64,3 +78,5 @@ The unit is still well above the 1,800 LUTs that the requirements estimate for o
 ## Not checked
 
 Runs 1 to 6 used seed 1 only, and run 7 seeds 1 and 2. The real PHY (PLL, ECLKSYNCB, CLKDIVF and IDDR71B on pins) was not placed here. The stub's own flip-flops are not part of the design. The flush was checked in the receive testbench only. The top-level testbench and the four-state run were not rerun with it, so it is not known yet whether the reference model accepts the padding idle symbol times before a link-down record.
+
+Run 8 used seed 1 only. Its probe was packed, not placed or routed. The clock-stop case of the receive testbench fails since run 8, because after the clock returns the divider can come up on another bit position, and the case's second segment (about 500 words) is shorter than one 4,096-word trial. The case needs a longer second segment.
