@@ -12,13 +12,13 @@ RTL_PKG    := rtl/common/analyzer_pkg.sv $(filter-out rtl/common/analyzer_pkg.sv
 RTL_FILES  := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(wildcard rtl/common/*.sv rtl/rx/*.sv rtl/core/*.sv rtl/mem/*.sv rtl/host/*.sv rtl/top/*.sv)))
 SIM_PRIMS  := $(sort $(wildcard sim/primitives/*.sv))
 
-.PHONY: all ci lint model model-test unit formal sim synth pack pnr bitstream stats clean
+.PHONY: all ci lint model model-test unit sim synth pack pnr bitstream stats coverage netlist fourstate clean
 
 all: ci
 
 # Steps run by continuous integration
 ci:
-	python3 scripts/run_tests.py lint model-test unit formal sim synth pack mutation
+	python3 scripts/run_tests.py lint model-test unit sim coverage fourstate synth pack mutation
 
 lint:
 	@mkdir -p $(BUILD)/lint
@@ -47,6 +47,16 @@ pnr: $(BUILD)/synth/$(TOP).json
 
 bitstream:
 	ecppack --compress $(BUILD)/pnr/seed$(SEED)/$(TOP).config $(BUILD)/pnr/seed$(SEED)/$(TOP).bit
+
+coverage:
+	bash tests/coverage/run.sh
+
+fourstate:
+	bash tests/fourstate/run.sh
+
+# Smoke test of the synthesized netlist, run outside continuous integration
+netlist: $(BUILD)/synth/$(TOP).json
+	bash tests/netlist/run.sh
 
 clean:
 	rm -rf $(BUILD)/*

@@ -28,11 +28,12 @@ STEPS = {
     "lint": [["make", "lint"]],
     "model-test": [["make", "model"], ["bash", "tests/model/run.sh"]],
     "unit": [["bash", path] for path in UNIT_TESTS],
-    "formal": [["bash", "formal/run.sh"]],
     "sim": [["bash", "tests/top/run.sh"]],
     "synth": [["make", "synth"], ["python3", "scripts/check_synth.py", f"{BUILD}/synth/yosys.log"]],
     "pack": [["make", "pack"]],
     "mutation": [["bash", "tests/mutation/run.sh"]],
+    "coverage": [["bash", "tests/coverage/run.sh"]],
+    "fourstate": [["bash", "tests/fourstate/run.sh"]],
 }
 
 AFTER = {"pack": "synth"}

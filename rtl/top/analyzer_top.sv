@@ -137,9 +137,21 @@ module analyzer_top #(
     logic [47:0]  event_stamp;
     logic         event_done;
 
+    logic        clk_pin;
+    logic [15:0] data_pins;
+
+    // Select the pins outside the port list, which Icarus needs
+    if (direction == 0) begin : pins_a
+      assign clk_pin   = a_clk_p;
+      assign data_pins = a_data_p;
+    end else begin : pins_b
+      assign clk_pin   = b_clk_p;
+      assign data_pins = b_data_p;
+    end
+
     rx_direction receive (
-      .clk_p              (direction == 0 ? a_clk_p : b_clk_p),
-      .data_p             (direction == 0 ? a_data_p : b_data_p),
+      .clk_p              (clk_pin),
+      .data_p             (data_pins),
       .core_clk           (core_clk),
       .core_rst_n         (core_rst_n),
       .timebase_gray      (timebase_gray),

@@ -1,0 +1,154 @@
+#!/usr/bin/env bash
+# Four-state reset check of the top level in Icarus Verilog
+
+set -u
+
+ROOT=$(cd "$(dirname "$0")/../.." && pwd)
+OUT=$ROOT/build/fourstate
+SIM_TIMEOUT=${SIM_TIMEOUT:-900}
+RUN_US=${RUN_US:-30}
+SETTLE_NS=${SETTLE_NS:-1000}
+
+cd "$ROOT" || exit 1
+mkdir -p "$OUT"
+
+PASSED=0
+FAILED=0
+
+record() {
+  if [ "$2" -eq 0 ]; then
+    PASSED=$((PASSED + 1))
+    echo "fourstate: pass: $1"
+  else
+    FAILED=$((FAILED + 1))
+    echo "fourstate: FAIL: $1"
+  fi
+}
+
+finish() {
+  echo "$PASSED passed, $FAILED failed"
+  [ "$FAILED" -eq 0 ]
+  exit
+}
+
+# Stop at once on a missing tool
+for tool in iverilog vvp make timeout; do
+  if ! command -v "$tool" > /dev/null; then
+    record "$tool present" 1
+    finish
+  fi
+done
+
+PACKAGES="rtl/common/analyzer_pkg.sv rtl/core/crc_base_pkg.sv"
+RTL="$PACKAGES $(ls rtl/*/*.sv | grep -v -x -F "$(echo $PACKAGES | tr ' ' '\n')" | tr '\n' ' ')"
+PRIMITIVES="sim/primitives/EHXPLLL.sv sim/primitives/ECLKSYNCB.sv sim/primitives/CLKDIVF.sv
+            sim/primitives/IDDR71B.sv sim/primitives/IDDRX1F.sv sim/primitives/ODDRX1F.sv"
+MODELS="$PRIMITIVES sim/models/frontend_model.sv sim/models/usb_host_model.sv"
+PLANTED_FILE=rtl/host/usb_fifo_port.sv
+
+# Check the sources
+missing=0
+for file in $RTL $MODELS tests/fourstate/tb_fourstate.sv; do
+  [ -f "$file" ] || { echo "fourstate: missing $file"; missing=1; }
+done
+record "sources present" $missing
+[ $missing -eq 0 ] || finish
+
+# Generate a short stream per direction
+echo "fourstate: building the stream generator"
+make -C model BUILD="$OUT/model" > "$OUT/model_build.log" 2>&1
+status=$?
+[ $status -eq 0 ] || tail -20 "$OUT/model_build.log"
+record "model tools build" $status
+[ $status -eq 0 ] || finish
+"$OUT/model/bin/gen" --mix short --seed 11 --symbol-times 3000 --prefix "$OUT/gen" > "$OUT/gen.log" 2>&1
+status=$?
+record "streams generated, 3,000 symbol times" $status
+[ $status -eq 0 ] || finish
+
+# Compile and run one image, the RTL list given in full
+simulate() {
+  local name=$1
+  shift
+  local started=$SECONDS
+  echo "fourstate: compiling $name"
+  if ! iverilog -g2012 -o "$OUT/$name.vvp" -s tb_fourstate "$@" $MODELS tests/fourstate/tb_fourstate.sv \
+       > "$OUT/compile_$name.log" 2>&1; then
+    grep -i "error" "$OUT/compile_$name.log" | head -20
+    return 2
+  fi
+  echo "fourstate: simulating $name for $RUN_US us"
+  (cd "$OUT" && timeout "$SIM_TIMEOUT" vvp -n "$OUT/$name.vvp" +wire_a=gen_a.wire +wire_b=gen_b.wire \
+      +run_us="$RUN_US" +settle_ns="$SETTLE_NS") > "$OUT/sim_$name.log" 2>&1 &
+  local sim=$!
+  tail -n +1 -f --pid=$sim "$OUT/sim_$name.log" 2>/dev/null | grep --line-buffered "^fourstate: "
+  wait $sim
+  local status=$?
+  echo "fourstate: $name took $((SECONDS - started)) s"
+  if [ $status -ne 0 ]; then
+    echo "fourstate: $name simulation exit $status"
+    return 2
+  fi
+  local summary
+  summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$OUT/sim_$name.log" | tail -1)
+  [ -n "$summary" ] || { echo "fourstate: $name log has no summary line"; return 2; }
+  [ "${summary#* passed, }" = "0 failed" ] || return 1
+  return 0
+}
+
+# Elaborate the top as it stands
+echo "fourstate: elaborating the RTL in Icarus"
+iverilog -g2012 -o "$OUT/elaborate.vvp" -s analyzer_top $RTL $PRIMITIVES > "$OUT/elaborate.log" 2>&1
+status=$?
+[ $status -eq 0 ] || grep "error" "$OUT/elaborate.log" | head -6
+record "RTL elaborates in Icarus" $status
+
+# Icarus 13 turns a genvar used in a port expression into an implicit net, which breaks every later
+# output port indexed by it. Move the two front-end selects into continuous assignments in a copy.
+TOP_FILE=rtl/top/analyzer_top.sv
+if [ $status -ne 0 ]; then
+  mkdir -p "$OUT/icarus"
+  python3 - "$TOP_FILE" "$OUT/icarus/analyzer_top.sv" <<'PYTHON'
+import sys
+text = open(sys.argv[1]).read()
+edits = [
+    (".clk_p              (direction == 0 ? a_clk_p : b_clk_p),", ".clk_p              (frontend_clock),"),
+    (".data_p             (direction == 0 ? a_data_p : b_data_p),", ".data_p             (frontend_data),"),
+    ("begin : path\n", "begin : path\n    logic        frontend_clock;\n    logic [15:0] frontend_data;\n"
+     "    assign frontend_clock = direction == 0 ? a_clk_p : b_clk_p;\n"
+     "    assign frontend_data  = direction == 0 ? a_data_p : b_data_p;\n"),
+]
+for old, new in edits:
+    if text.count(old) != 1:
+        sys.exit("fourstate: %r not found once in %s" % (old, sys.argv[1]))
+    text = text.replace(old, new)
+open(sys.argv[2], "w").write(text)
+PYTHON
+  status=$?
+  record "Icarus copy of the top written" $status
+  [ $status -eq 0 ] || finish
+  RTL=$(echo $RTL | tr ' ' '\n' | sed "s|^$TOP_FILE\$|$OUT/icarus/analyzer_top.sv|" | tr '\n' ' ')
+fi
+
+# Run the design
+simulate design $RTL
+status=$?
+record "no unknown control output after reset" $status
+
+# Plant a missing reset in a copy of the USB port and expect the run to name usb_oe_n
+mkdir -p "$OUT/planted"
+planted=$OUT/planted/$(basename $PLANTED_FILE)
+awk '!done && /oe_pin_n[ ]*<= 1.b1;/ { done = 1; next } { print }' $PLANTED_FILE > "$planted"
+if cmp -s $PLANTED_FILE "$planted"; then
+  record "planted fault: reset of oe_pin_n removed from a copy" 1
+else
+  record "planted fault: reset of oe_pin_n removed from a copy" 0
+  simulate planted $(echo $RTL | tr ' ' '\n' | sed "s|^$PLANTED_FILE\$|$planted|")
+  status=$?
+  first=$(grep -o "first unknown control output [^ ]*" "$OUT/sim_planted.log" | head -1)
+  echo "fourstate: planted run reports: ${first:-nothing}"
+  [ $status -eq 1 ] && [ "$first" = "first unknown control output usb_oe_n" ]
+  record "planted fault caught, usb_oe_n named" $?
+fi
+
+finish
