@@ -848,8 +848,9 @@ the receive path flush its pipeline (see Gearbox and block format), so every
 symbol time that the link sent before the stop reaches the input FIFO.
 
 The sequencer declares the link down when any of these holds: the PLL is
-unlocked, the word clock has not toggled for 255 core cycles, the clock pattern
-has been wrong for 8 words running, or the front end reports loss of lock. The
+unlocked, the word clock has not toggled for 255 core cycles, no window with COM
+on all four lanes has been seen for 16,384 words (``pattern_mismatch``, see Word
+alignment), or the front end reports loss of lock. The
 causes go into the link-down record. The sequencer then lets the parser empty
 the input FIFO for at most 1,024 core cycles, flushes the parser, holds the word
 domain and the input FIFO in reset and asks for the link-down record. It takes
@@ -890,8 +891,8 @@ the link-up record is stamped and written, and blocks flow again.
      - 0.1 us
      - 3 core cycles and 2 word cycles
    * - Word alignment
-     - 0.9 us
-     - at most 6 bit slips of 11 word cycles and 4 good words
+     - 336 us
+     - 7 trials of 4,112 words at 85.714 MHz
    * - Lane deskew lock
      - 12.3 us
      - two agreeing COM windows, at most two SKP intervals of 1,538 symbol
@@ -900,19 +901,23 @@ the link-up record is stamped and written, and blocks flow again.
      - 1 us
      - allowance, written from the reserve
    * - Total
-     - 15.04 ms
+     - 15.37 ms
      -
    * - Limit
      - 20 ms
-     - margin 4.96 ms
+     - margin 4.63 ms
 
 The PLL lock time is taken from the LFE5U-85F family data sheet, sysCLOCK PLL
 timing, as an assumed figure, and is not measured. The budget also assumes that
 the front end forwards its clock only once it holds symbol lock again, so that
 its own recovery lies before the clock's return. The record allowance is not
-derived from the RTL and must be confirmed by the top-level link-down test. In
-the receive testbench's clock-stop case, with its behavioural PLL model, link-up
-followed 1.87 us after the clock returned.
+derived from the RTL and must be confirmed by the top-level link-down test.
+
+After the return the word divider can come up on any bit position, so word
+alignment is the largest step after the PLL. With the behavioural PLL model of
+the receive testbench, link-up followed 1.54 and 1.58 us after the clock
+returned when the divider came up on the right position. It followed 50.4 us
+after one bit slip and 98.5 us after two, about 48 us per failed trial.
 
 Domain resets
 -------------

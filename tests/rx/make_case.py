@@ -170,6 +170,7 @@ def main():
     parser.add_argument("--training", type=int, default=48)
     parser.add_argument("--traffic", type=int, default=1500)
     parser.add_argument("--segments", type=int, default=1)
+    parser.add_argument("--last-traffic", type=int, help="traffic of the last segment, if not --traffic")
     parser.add_argument("--down", type=int, default=2500, help="clock stop in symbol times")
     parser.add_argument("--delays", default="3,4,5,6", help="lane delays in symbol times")
     parser.add_argument("--logical", required=True)
@@ -184,7 +185,10 @@ def main():
     segments = []
     sequence = 0
     for index in range(args.segments):
-        times, sequence = segment(rng, args.training, args.traffic, 16 * index, sequence)
+        traffic = args.traffic
+        if index + 1 == args.segments and args.last_traffic is not None:
+            traffic = args.last_traffic
+        times, sequence = segment(rng, args.training, traffic, 16 * index, sequence)
 
         # End with an electrical idle ordered set before a clock stop
         if index + 1 < args.segments:

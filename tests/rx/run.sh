@@ -46,6 +46,9 @@ regenerate() {
   python3 tests/rx/make_case.py --seed 2 --segments 2 --training 40 --traffic 800 \
     --logical "$OUT/cases/logical_stop.txt" \
     --wire "$OUT/cases/wire_stop_a.txt:3,4,5,6" --wire "$OUT/cases/wire_stop_b.txt:3,2,1,0" &&
+  python3 tests/rx/make_case.py --seed 2 --segments 2 --training 40 --traffic 800 --last-traffic 30000 \
+    --logical "$OUT/cases/logical_realign.txt" \
+    --wire "$OUT/cases/wire_realign_a.txt:3,4,5,6" --wire "$OUT/cases/wire_realign_b.txt:3,2,1,0" &&
   for file in "$OUT"/cases/*.txt; do
     cmp "$file" "$CASES/$(basename "$file")" || return 1
   done
@@ -113,6 +116,11 @@ check_case() {
     "B:$CASES/wire_${name}_b.txt:$dir/time_b.txt:$dir/blocks_b.txt"
 }
 
+# Count the symbol times that a wire file sends before its first clock stop
+stop_symbol() {
+  awk '/^down/ { print count; exit } /^[0-9A-F]/ { count++ }' "$CASES/$1"
+}
+
 step "lint rx_direction with the primitive models" lint
 step "lint timebase and link_sequencer" lint_core
 
@@ -125,8 +133,22 @@ for simulator in $SIMULATORS; do
   step "$simulator build" "build_$simulator"
   step "$simulator skew case simulation" run_case "$simulator" skew 0 1200
   step "$simulator skew case blocks" check_case "$simulator" skew
-  step "$simulator clock-stop case simulation" run_case "$simulator" stop 1 1200
+
+  # Send B's data one bit time earlier after the clock stop. The divider comes
+  # back one bit position later on B in both simulators, and the second segment
+  # is far shorter than one 4,096-word trial. The realignment case below covers
+  # the slips.
+  step "$simulator clock-stop case simulation" run_case "$simulator" stop 1 1200 \
+    +slip_at_b="$(stop_symbol wire_stop_b.txt)" +slip_bits_b=-1
   step "$simulator clock-stop case blocks" check_case "$simulator" stop
+
+  # Run the long cases in Verilator alone. They simulate 130 to 550 us, which
+  # takes Icarus 4 to 20 minutes.
+  if [ "$simulator" = icarus ]; then
+    echo "run.sh: icarus runs the skew and clock-stop cases only, the wrong bit position," \
+      "word boundary slip and realignment cases run in verilator only"
+    continue
+  fi
 
   # Start one and two bit positions off, with the skew case sent 14 times over
   step "$simulator wrong initial bit position" run_case "$simulator" skew_offset 0 3600 \
@@ -138,6 +160,15 @@ for simulator in $SIMULATORS; do
   step "$simulator word boundary slip" run_case "$simulator" skew_slip 1 7200 \
     +slip_at_a=3000 +slip_at_b=3000 +passes_a=60 +passes_b=60 +expect_cause=04 +check_content=1 +mask_lock=1 \
     +timeout_us=700
+
+  # Stop the clock with the first segment of the clock-stop case and a second
+  # segment of about 10,000 words. After the return, B's divider is one bit
+  # position off as in the clock-stop case, and A's data go two bit times later,
+  # so the two directions need one and two slips.
+  step "$simulator realignment after a clock stop simulation" run_case "$simulator" realign 1 1200 \
+    +slip_at_a="$(stop_symbol wire_realign_a.txt)" +slip_bits_a=2 +min_recovery_slips=1 +check_content=1 \
+    +timeout_us=200
+  step "$simulator realignment after a clock stop blocks" check_case "$simulator" realign
 done
 
 echo "$PASSED passed, $FAILED failed"

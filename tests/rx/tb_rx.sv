@@ -7,6 +7,7 @@ module tb_rx;
   int  expect_down;
   int  expect_cause;
   int  min_slips;
+  int  min_recovery_slips;
   int  check_content;
   int  mask_lock;
   real timeout_us;
@@ -16,6 +17,7 @@ module tb_rx;
     expect_down   = 0;
     expect_cause  = -1;
     min_slips     = 0;
+    min_recovery_slips = 0;
     check_content = 0;
     mask_lock     = 0;
     timeout_us    = 300.0;
@@ -23,6 +25,7 @@ module tb_rx;
     void'($value$plusargs("expect_down=%d", expect_down));
     void'($value$plusargs("expect_cause=%h", expect_cause));
     void'($value$plusargs("min_slips=%d", min_slips));
+    void'($value$plusargs("min_recovery_slips=%d", min_recovery_slips));
     void'($value$plusargs("check_content=%d", check_content));
     void'($value$plusargs("mask_lock=%d", mask_lock));
     void'($value$plusargs("timeout_us=%f", timeout_us));
@@ -145,6 +148,8 @@ module tb_rx;
     int          handle;
     int          slips;
     int          first_slips;
+    int          down_slips;
+    int          recovery_slips;
     int          full_com;
     int          checked_blocks;
     int          blocks;
@@ -167,6 +172,8 @@ module tb_rx;
       blocks     = 0;
       slips      = 0;
       first_slips    = -1;
+      down_slips     = 0;
+      recovery_slips = -1;
       full_com       = 0;
       checked_blocks = 0;
       downs      = 0;
@@ -180,10 +187,17 @@ module tb_rx;
     always @(posedge receive.align_word) slips++;
 
     // Skip the stamp and drain checks between a slip of the front end's word
-    // boundary and the link-down, because misaligned valid bits keep coming
+    // boundary and the link-down, because misaligned valid bits keep coming. A
+    // slip made while the clock is stopped garbles nothing, so the skip starts
+    // only with the first clock edge after the slip.
+    logic clock_after_slip;
     logic garbled;
 
-    assign garbled = frontend.slip_done && downs == 0;
+    initial clock_after_slip = 1'b0;
+
+    always @(posedge clk_p) if (frontend.slip_done) clock_after_slip <= 1'b1;
+
+    assign garbled = clock_after_slip && downs == 0;
 
     // Check that COM comes on every lane or none, and that every K symbol is known
     task automatic check_symbols(input logic [227:0] block);
@@ -211,10 +225,12 @@ module tb_rx;
         if (event_is_up) begin
           ups++;
           if (first_slips < 0) first_slips = slips;
+          if (downs != 0) recovery_slips = slips - down_slips;
           $fdisplay(handle, "U %012h", event_stamp);
           $display("tb_rx: %s link up at %0t, stamp %0d, %0d bit slips so far", NAME, $time, event_stamp, slips);
         end else begin
           downs++;
+          down_slips = slips;
           $fdisplay(handle, "D %012h %02h", event_stamp, event_cause);
           $display("tb_rx: %s link down at %0t, stamp %0d, cause %05b", NAME, $time, event_stamp, event_cause);
           check(event_cause != 0, {NAME, " link-down cause"});
@@ -231,7 +247,7 @@ module tb_rx;
         $fdisplay(handle, "B %012h %09h %09h %09h %09h %09h", block_data[47:0],
                   block_data[48 +: 36], block_data[84 +: 36], block_data[120 +: 36],
                   block_data[156 +: 36], block_data[192 +: 36]);
-        if (check_content != 0 && (!frontend.slip_done || (downs != 0 && ups > downs))) begin
+        if (check_content != 0 && (!clock_after_slip || (downs != 0 && ups > downs))) begin
           check_symbols(block_data);
           checked_blocks++;
         end
@@ -263,6 +279,12 @@ module tb_rx;
     check(g_direction[1].blocks > 100, $sformatf("B block count %0d", g_direction[1].blocks));
     check(g_direction[0].first_slips >= min_slips, $sformatf("A bit slips before the first link-up %0d", g_direction[0].first_slips));
     check(g_direction[1].first_slips >= min_slips, $sformatf("B bit slips before the first link-up %0d", g_direction[1].first_slips));
+    if (expect_down != 0) begin
+      check(g_direction[0].recovery_slips >= min_recovery_slips,
+            $sformatf("A bit slips after the last link-down %0d", g_direction[0].recovery_slips));
+      check(g_direction[1].recovery_slips >= min_recovery_slips,
+            $sformatf("B bit slips after the last link-down %0d", g_direction[1].recovery_slips));
+    end
     if (check_content != 0) begin
       $display("tb_rx: A %0d blocks checked, %0d COM symbol times, B %0d blocks checked, %0d COM symbol times",
                g_direction[0].checked_blocks, g_direction[0].full_com,

@@ -71,6 +71,27 @@ Info: Max frequency for clock 'core_clk': 168.44 MHz (PASS at 114.00 MHz)
 
 A probe with both real `rx_direction` instances, including `rx_phy`, on the pins of `constraints/analyzer_top.lpf` packed with `nextpnr-ecp5 --pack-only` and no error, with each data IDDR71B on its pad. In the receive testbench, direction B took 6 slips to lock after the word boundary slip case's reset, 289 us of search.
 
+## Clock-stop case after run 8
+
+The receive testbench's clock-stop case failed in both simulators once run 8 was in. After the clock returned, direction B's divider came up one bit position later than before the stop. The case's second segment of about 500 words ended inside the first 4,096-word trial, so B never came back up.
+
+```
+tb_rx: A link up at 17848000000, stamp 4308, 0 bit slips so far
+FAIL at 24114000000: B link-up count 1
+```
+
+The case now sends B's data one bit time earlier from the first symbol time after the stop, with the front-end model's word boundary slip. Verilator and Icarus put the divider on the same position after the return, so one setting serves both. Slips after a stop are covered by a new Verilator case, realignment after a clock stop. It has the clock-stop case's first segment and a second segment of 30,000 symbol times of traffic (about 10,000 words). B keeps its data timing and needs one slip, and A's data go two bit times later after the stop, so A needs two. The testbench now also checks the number of slips after the last link-down.
+
+The testbench used to skip its drain and stamp checks from any slip of the front end's word boundary to the link-down. A slip made while the clock is stopped garbles nothing, so the skip now starts at the first clock edge after the slip, and the clock-stop cases keep every check.
+
+| Case | Simulator | Before | After |
+|---|---|---|---|
+| clock-stop | Verilator | B not up again, 1 failed | pass, A and B up 1.54 and 1.58 us after the return, no slip |
+| clock-stop | Icarus | B not up again, 1 failed | pass, same times |
+| realignment after a clock stop | Verilator | | pass, B up after 1 slip and 50.4 us, A after 2 slips and 98.5 us |
+
+The whole of `tests/rx/run.sh`, both simulators one after the other, took 75 s of wall time and ended with 17 passed, 0 failed. Icarus simulates about 0.47 us per second here (the skew case, 11.2 us, took 23.8 s), so the wrong bit position, word boundary slip and realignment cases, with 129 to 548 us each, run in Verilator only. Icarus runs the skew and clock-stop cases. Run by hand in Icarus, the wrong bit position case passed as well and took 246 s.
+
 ## Resources
 
 The unit is still well above the 1,800 LUTs that the requirements estimate for one receive direction. What remains is mostly the five lane delays (about 300 LUT4 each), the gearbox (about 1,100) and the stamp arithmetic. The added pipeline stages cost about 460 flip-flops.
@@ -79,4 +100,4 @@ The unit is still well above the 1,800 LUTs that the requirements estimate for o
 
 Runs 1 to 6 used seed 1 only, and run 7 seeds 1 and 2. The real PHY (PLL, ECLKSYNCB, CLKDIVF and IDDR71B on pins) was not placed here. The stub's own flip-flops are not part of the design. The flush was checked in the receive testbench only. The top-level testbench and the four-state run were not rerun with it, so it is not known yet whether the reference model accepts the padding idle symbol times before a link-down record.
 
-Run 8 used seed 1 only. Its probe was packed, not placed or routed. The clock-stop case of the receive testbench fails since run 8, because after the clock returns the divider can come up on another bit position, and the case's second segment (about 500 words) is shorter than one 4,096-word trial. The case needs a longer second segment.
+Run 8 used seed 1 only. Its probe was packed, not placed or routed. The realignment case covers one and two slips after a clock stop, not the worst case of six. A second segment long enough for six slips would take about 76,000 symbol times, more than the front-end model's 65,536 lines. Icarus does not run the wrong bit position, word boundary slip and realignment cases.
