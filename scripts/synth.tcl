@@ -9,5 +9,6 @@ set rtl_files [split [string trim $::env(RTL_FILES)]]
 set cells [file normalize [file join [exec yosys-config --datdir] lattice cells_bb_ecp5.v]]
 
 read_slang {*}$rtl_files -v $cells --top $top
-synth_ecp5 -top $top -nowidelut -json $build/synth/$top.json
+# Keep the hierarchy so ABC9 maps one module at a time, which halves the run time
+synth_ecp5 -top $top -nowidelut -noflatten -json $build/synth/$top.json
 tee -o $build/synth/stat.txt stat
