@@ -22,6 +22,10 @@ def main(path):
         print("0 passed, 1 failed")
         return 1
     stat = blocks[-1]
+
+    # Take the totals of a hierarchical design from its last section
+    if "=== design hierarchy ===" in stat:
+        stat = stat.split("=== design hierarchy ===")[-1]
     cells = {}
     for name in ("LUT4", "TRELLIS_FF", "DP16KD", "CCU2C", "TRELLIS_DPR16X4", "EHXPLLL", "IDDR71B", "MULT18X18D"):
         match = re.search(rf"^\s+(\d+)\s+{name}\s*$", stat, re.M) or re.search(rf"^\s+{name}\s+(\d+)\s*$", stat, re.M)
