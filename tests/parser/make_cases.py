@@ -71,8 +71,9 @@ class Stream:
             raise ValueError("%s: flush inside a block" % self.name)
         start = self.position()
 
-        # Short TLPs inside one block are junk
-        if length < 5 and start % 5 and (start + length - 1) // 5 == start // 5:
+        # Short TLPs inside one block are junk, unless a flush cut them
+        if (length < 5 and not by_flush and start % 5
+                and (start + length - 1) // 5 == start // 5):
             for time in times:
                 self.junk(time)
             if by_flush:
@@ -147,6 +148,11 @@ class Stream:
                 self.events.append(("O", self.position() - 1, (text, "%04x" % kflags)))
             else:
                 self.events.append(("O", self.position() - 1, (ANY, ANY)))
+
+    def partial_ordered_set(self, lane0):
+        # An ordered set cut by a flush has no last symbol time
+        for index, symbol in enumerate(lane0):
+            self.put((symbol,) * 4, ST_OS, 1 if index == 0 else 0, 0)
 
     def flush(self):
         if self.position() % 5:
@@ -524,8 +530,7 @@ def flush_cases():
     for start, count in ((1, 4), (2, 3)):
         stream = Stream("flush_in_ts1_at_%d" % start, seed=182 + start)
         stream.idle(start)
-        for symbol in ts_lane0(0x4A)[:count]:
-            stream.junk((symbol,) * 4)
+        stream.partial_ordered_set(ts_lane0(0x4A)[:count])
         stream.flush()
         stream.link_gap(64)
         stream.ordered_set(EIOS, OS_EIOS)
@@ -533,8 +538,7 @@ def flush_cases():
 
     stream = Stream("flush_in_eios", seed=185)
     stream.idle(2)
-    for symbol in EIOS[:3]:
-        stream.junk((symbol,) * 4)
+    stream.partial_ordered_set(EIOS[:3])
     stream.flush()
     cases.append(finish(stream))
 
