@@ -140,6 +140,16 @@ module compressor_smoke_tb;
     end
   endtask
 
+  // Push the start of an ordered set or SKP set that a flush cuts, without its last symbol time
+  task automatic push_partial_set(input logic [2:0] kind, input int length);
+    symbol_time_t st;
+    for (int i = 0; i < length; i++) begin
+      st = blank(kind);
+      st.first = i == 0;
+      pending.push_back(st);
+    end
+  endtask
+
   // Push a TLP of body.size() + 2 symbol times, body word j completing at symbol time j + 1
   task automatic push_tlp(input logic [31:0] body[$], input logic [11:0] sequence_number,
                           input logic [4:0] flags, input logic close_it = 1'b1);
@@ -359,6 +369,9 @@ module compressor_smoke_tb;
     check({name, ", no header ahead of its data"}, data_order_errors == 0);
   endtask
 
+  // Cycles from the last block sent to its watermark, with margin
+  localparam int SETTLE_CYCLES = 8;
+
   logic [31:0] body[$];
   logic [127:0] ts_a, ts_b;
   logic [47:0] held_watermark;
@@ -399,6 +412,21 @@ module compressor_smoke_tb;
     expected.push_back(with_data(header(REC_DLLP, 4, 16'h8001, 16'd1, 48'd2011), '{32'hdeadbeef}));
     expected.push_back(idle_record(48'd2013, 2));
     finish_case("DLLP pattern run");
+
+    // Patterns of three and two DLLPs across block boundaries
+    start_case("DLLP patterns across blocks", 48'd2500);
+    push_idle(1);
+    for (int i = 0; i < 7; i++) push_dllp(32'ha0000000 + 32'(i % 3));
+    for (int i = 0; i < 4; i++) push_dllp(32'hd0000000 + 32'(i % 2));
+    push_idle(2);
+    send_blocks();
+    send_flush(1'b0, 11'd0, 12'd0);
+    expected.push_back(idle_record(48'd2500, 1));
+    expected.push_back(with_data(header(REC_DLLP, 6, 16'h0003, 16'd7, 48'd2501),
+                                 '{32'ha0000000, 32'ha0000001, 32'ha0000002}));
+    expected.push_back(with_data(header(REC_DLLP, 5, 16'h0002, 16'd4, 48'd2515), '{32'hd0000000, 32'hd0000001}));
+    expected.push_back(idle_record(48'd2523, 2));
+    finish_case("DLLP patterns across blocks");
 
     // SKP set inside an idle run is counted, a lone SKP set only closes the run before it
     start_case("idle run with a SKP set", 48'd3000);
@@ -461,14 +489,14 @@ module compressor_smoke_tb;
     send_blocks();
     push_idle(5);
     send_blocks();
-    wait_cycles(4);
+    wait_cycles(SETTLE_CYCLES);
     held_watermark = watermark;
     check("watermark while drops pend, held at 5101", held_watermark == 48'd5101);
     data_free = 14'd8192;
     push_dllp(32'h00000003);
     push_idle(3);
     send_blocks();
-    wait_cycles(4);
+    wait_cycles(SETTLE_CYCLES);
     check("watermark while drops pend, released after the gap", watermark == 48'd5112);
     send_flush(1'b0, 11'd0, 12'd0);
     expected.push_back(idle_record(48'd5100, 1));
@@ -524,7 +552,7 @@ module compressor_smoke_tb;
     capture_open = 1'b0;
     push_idle(5);
     send_blocks();
-    wait_cycles(4);
+    wait_cycles(SETTLE_CYCLES);
     check("gap at the end of the window, watermark past the window end", watermark >= 48'd9005);
     send_flush(1'b0, 11'd0, 12'd0);
     expected.push_back(idle_record(48'd9000, 1));
@@ -546,6 +574,49 @@ module compressor_smoke_tb;
       expected.push_back(with_data(header(REC_DLLP, 4, 16'h8001, 16'd1, 48'd8003 + 48'(5 * i)), '{32'h02000000 + i}));
     end
     finish_case("queue wrap with bursts of short records");
+
+    // A set cut by a flush joins the idle run before it as junk
+    start_case("flush inside a TS1 after idle", 48'd10000);
+    push_idle(3);
+    push_partial_set(ST_OS, 7);
+    send_blocks();
+    send_flush(1'b0, 11'd0, 12'd0);
+    expected.push_back(idle_record(48'd10000, 10, 0, 1'b1));
+    finish_case("flush inside a TS1 after idle");
+
+    // A set cut by a flush after a TS1 run closes the run and becomes an idle run of its own
+    start_case("flush inside an EIOS after a TS1", 48'd11000);
+    push_idle(2);
+    push_ts(OS_TS1, ts_a, 16'h8000);
+    push_partial_set(ST_OS, 2);
+    send_blocks();
+    send_flush(1'b0, 11'd0, 12'd0);
+    expected.push_back(idle_record(48'd11000, 2));
+    expected.push_back(with_data(header(REC_OS, 8, 16'h0001, 16'd1, 48'd11002),
+                                 '{32'hbc01001f, 32'h01024a4a, 32'h4a4a4a4a, 32'h4a4a4a4a, 32'h00008000}));
+    expected.push_back(idle_record(48'd11018, 2, 0, 1'b1));
+    finish_case("flush inside an EIOS after a TS1");
+
+    // A set cut by a flush after a DLLP, with the set starting in the previous block
+    start_case("flush inside a set after a DLLP", 48'd12000);
+    push_idle(2);
+    push_dllp(32'h00000007);
+    push_partial_set(ST_OS, 6);
+    send_blocks();
+    send_flush(1'b0, 11'd0, 12'd0);
+    expected.push_back(idle_record(48'd12000, 2));
+    expected.push_back(with_data(header(REC_DLLP, 4, 16'h0001, 16'd1, 48'd12002), '{32'h00000007}));
+    expected.push_back(idle_record(48'd12004, 6, 0, 1'b1));
+    finish_case("flush inside a set after a DLLP");
+
+    // A SKP set open at a flush is complete and counted in the idle run
+    start_case("flush inside a SKP set", 48'd13000);
+    push_idle(2);
+    push_partial_set(ST_SKP, 3);
+    send_blocks();
+    send_flush(1'b0, 11'd0, 12'd0);
+    expected.push_back(idle_record(48'd13000, 5, 1));
+    finish_case("flush inside a SKP set");
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "compressor smoke test failed");

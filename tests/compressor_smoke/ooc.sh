@@ -3,7 +3,8 @@
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-out=$root/build/compressor/ooc
+build=${BUILD:-$root/build/compressor}
+out=$build/ooc
 mkdir -p "$out"
 export PATH=/usr/local/bin:$PATH
 
@@ -11,8 +12,11 @@ for tool in yosys nextpnr-ecp5; do
   command -v "$tool" >/dev/null || { echo "FAIL: $tool not found"; echo "0 passed, 1 failed"; exit 1; }
 done
 
+rtl="$root/rtl/common/analyzer_pkg.sv $root/rtl/core/compressor_scan.sv $root/rtl/core/compressor_walk.sv"
+rtl="$rtl $root/rtl/core/compressor_fields.sv $root/rtl/core/compressor_records.sv $root/rtl/core/compressor.sv"
+
 echo "synthesis: yosys synth_ecp5 -top compressor"
-if ! yosys -q -l "$out/yosys.log" -p "read_slang $root/rtl/common/analyzer_pkg.sv $root/rtl/core/compressor.sv --top compressor; synth_ecp5 -top compressor -json $out/compressor.json; tee -o $out/utilization.txt stat"; then
+if ! yosys -q -l "$out/yosys.log" -p "read_slang $rtl --top compressor; synth_ecp5 -top compressor -json $out/compressor.json; tee -o $out/utilization.txt stat"; then
   echo "FAIL: synthesis"
   echo "0 passed, 1 failed"
   exit 1

@@ -4,7 +4,8 @@ set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 here=$root/tests/compressor_smoke
-out=$root/build/compressor/smoke
+build=${BUILD:-$root/build/compressor}
+out=$build/smoke
 export PATH=/usr/local/bin:$PATH
 mkdir -p "$out"
 
@@ -23,20 +24,22 @@ for tool in verilator iverilog; do
   fi
 done
 
-rtl="$root/rtl/common/analyzer_pkg.sv $root/rtl/core/compressor.sv"
+rtl="$root/rtl/common/analyzer_pkg.sv $root/rtl/core/compressor_scan.sv $root/rtl/core/compressor_walk.sv"
+rtl="$rtl $root/rtl/core/compressor_fields.sv $root/rtl/core/compressor_records.sv $root/rtl/core/compressor.sv"
 
 # Plant a fault in a copy when asked with --planted, to show that the checks catch it
 if [ "${1:-}" = "--planted" ]; then
   echo "planting a fault: body words kept up to the limit plus one"
   mkdir -p "$out/planted"
-  sed 's/if (12.(v_rec_body_index) < v_rec_limit) begin/if (12'"'"'(v_rec_body_index) <= v_rec_limit) begin/' \
-    "$root/rtl/core/compressor.sv" > "$out/planted/compressor.sv"
-  if cmp -s "$root/rtl/core/compressor.sv" "$out/planted/compressor.sv"; then
+  sed 's/\&\& 12.(s_before) < rec_limit\[r\])/\&\& 12'"'"'(s_before) <= rec_limit[r])/' \
+    "$root/rtl/core/compressor_fields.sv" > "$out/planted/compressor_fields.sv"
+  if cmp -s "$root/rtl/core/compressor_fields.sv" "$out/planted/compressor_fields.sv"; then
     echo "FAIL: the fault could not be planted"
     failed=$((failed + 1))
     finish
   fi
-  rtl="$root/rtl/common/analyzer_pkg.sv $out/planted/compressor.sv"
+  rtl="$root/rtl/common/analyzer_pkg.sv $root/rtl/core/compressor_scan.sv $root/rtl/core/compressor_walk.sv"
+  rtl="$rtl $out/planted/compressor_fields.sv $root/rtl/core/compressor_records.sv $root/rtl/core/compressor.sv"
   out=$out/planted
   mkdir -p "$out"
 fi

@@ -2,66 +2,137 @@
 
 The compressor was synthesized alone with `yosys synth_ecp5 -top compressor` and placed and routed with
 `nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --freq 83 --placer static`, driven by
-`tests/compressor_smoke/ooc.sh`. The budget is 4,000 LUTs and 83 MHz. Neither is met: the best routed
-result is about five times the LUT budget at a tenth of the frequency.
+`tests/compressor_smoke/ooc.sh` (build folder set with `BUILD`). The budget is 4,000 LUTs and 83 MHz.
+Neither is met. The restructured compressor closes at 38.29 MHz with 18,168 logic cells, against 9.07 MHz
+and 20,324 logic cells before.
 
-## Cause
+## Before and after
 
-The compressor walks the five symbol times of a block in one unrolled combinational loop, and each symbol
-time can close a record, admit a new one and update the open run. Every wide value that the walk can change
-is therefore re-multiplexed at each of the five steps, and the admission of a record at one symbol time
-depends on the words and records already produced at the earlier ones. The first version wrote data words and
-headers with indices computed inside that loop, which made a full 16-word and 4-slot crossbar at every write
-site. Yosys handed ABC9 a netlist of 351,229 AND gates, and the run was stopped.
+| Figure | Version 7, one walk | Version 8, staged |
+|---|---|---|
+| TRELLIS_COMB | 20,324 | 18,168 |
+| TRELLIS_FF | 3,026 | 6,634 |
+| Frequency after routing | 9.07 MHz | 38.29 MHz |
+| Worst path | 32.62 ns logic, 77.69 ns routing | 6.50 ns logic, 19.62 ns routing |
+| Cycles from parser output to record FIFO write | 2 | 5 |
 
-## Fixes tried
+Lines from the version 8 reports:
 
-The smoke test passed after each step. Its queue wrap case, added with version 4, first failed on a slot
-enable that did not wrap modulo 4 in the rotated queue, which was fixed before that version was run.
+```
+Info: 	          TRELLIS_FF:    6634/  83640     7%
+ERROR: Max frequency for clock 'clk': 38.29 MHz (FAIL at 83.00 MHz)
+logic cells (TRELLIS_COMB): 18168
+achieved frequency: 38.29 MHz
+worst path: 6.50 ns logic, 19.62 ns routing
+0 passed, 3 failed
+```
+
+## Cause in version 7
+
+Version 7 walks the five symbol times of a block in one unrolled combinational loop, and each symbol time
+can close a record, admit a new one and update the open run. Every wide value that the walk can change is
+re-multiplexed at each of the five steps, and the admission of a record at one symbol time depends on the
+words and records already produced at the earlier ones. Its worst path (110.31 ns) started at
+`in_dllp_word`, went through the DLLP pattern compare into the run decision, through the open-record
+counts of each later symbol time and the admission check, and ended at `drop_stamp`. Versions 1 to 7 are
+recorded below.
 
 | Version | Change | AND gates into ABC9 | TRELLIS_COMB | FFs | Frequency |
 |---|---|---|---|---|---|
 | 1 | indexed writes inside the loop | 351,229 | not reached | | |
 | 2 | events record their slot and position, one placement after the loop | 147,468 | not reached | | |
 | 3 | stamps carried as 4-bit source codes, TS content compared once, drop counts as per-cycle deltas | 112,096 | not reached | | |
-| 4 | data words packed in stages (body and DLLP words, then the gap, then TS content first), append slots rotated with the queue tail | 72,793 | 19,099 | 3,023 | 8.47 MHz |
+| 4 | data words packed in stages, append slots rotated with the queue tail | 72,793 | 19,099 | 3,023 | 8.47 MHz |
 | 5 | DLLP pattern kept as references to block words, one drop accumulator | 67,232 | 19,869 | 3,023 | 8.21 MHz |
-| 6 | TS compare registered a cycle early, admission room reduced to small margins once per cycle | 66,780 | 20,005 | 3,024 | 8.75 MHz |
-| 7 | record rules brought in line with the revised specification (cut bit, 8-word 16-symbol-time sets, gap at the window end), no append slot for a TLP that starts after symbol time 0 | 67,944 | 20,324 | 3,026 | 9.07 MHz |
+| 6 | TS compare registered a cycle early, admission room reduced to small margins | 66,780 | 20,005 | 3,024 | 8.75 MHz |
+| 7 | cut bit, 8-word 16-symbol-time sets, gap at the window end, no append slot for a late TLP | 67,944 | 20,324 | 3,026 | 9.07 MHz |
 
-Frequencies are after routing. Version 7 is the RTL now in the tree.
+## Version 8
 
-Versions 1 to 3 were stopped in ABC9 once the next change was ready, so they have no cell counts.
+The compressor is now five files and five register stages from the parser outputs to the record FIFO.
 
-Lines from the version 7 reports:
+| Stage | File | Work |
+|---|---|---|
+| Scan | `compressor_scan.sv` | capture window per symbol time, each element's length and first symbol time (which may lie in an earlier block), end of a 16-symbol-time set, DLLP word compares within the block |
+| Walk | `compressor_walk.sv` | run decisions on a narrow state (run kind, open, carried, record start, DLLP pattern length and phase), giving per symbol time the closes, starts, extensions, appended pattern words, junk and joined SKP sets |
+| Fields | `compressor_fields.sv` | header of every record of the block (the carried one and one per start) from counts over symbol-time ranges, kept TLP body words, words per record, statistics and the block's first error |
+| Records | `compressor_records.sv` | admission, drops, gap and link records, then a placement stage: closed-record queue, 16-word data port, drop counts, watermark and error log |
 
-```
-Info: 	        TRELLIS_COMB:   20324/  83640    24%
-Info: 	          TRELLIS_FF:    3026/  83640     3%
-ERROR: Max frequency for clock 'clk': 9.07 MHz (FAIL at 83.00 MHz)
-logic cells (TRELLIS_COMB): 20324
-worst path: 32.62 ns logic, 77.69 ns routing
-0 passed, 3 failed
-```
+The walk passes only 1-bit results and small positions. Counts, header words and data placement follow
+from those in the fields and placement stages. The TS content is compared with the previous 16-symbol-time
+set in the scan stage, and the DLLP words of the next block are compared with the pattern entries a cycle
+early. The DLLP pattern of the run that is open at the start of a block is followed on its own track, and a
+run started in the block holds its DLLPs at fixed positions, so the walk only selects the extension bit.
 
-The worst path of version 7 (110.31 ns) starts at `in_dllp_word`, goes through the DLLP pattern compare
-into the run decision of the symbol time, then through the open-record state (`v_rec_phase`,
-`v_rec_in_window`, `v_rec_count`, `v_rec_symbols`) of each later symbol time and the admission check, and
-ends at `drop_stamp`. Versions 4 to 6 ended at `watermark` by the same chain, and in version 5 it started at
-the TS content compare (121.75 ns), which registering that compare removed. The per-step changes moved the
-frequency by about 10 % because the chain through five symbol times stays.
+Each start is checked against room that counts the records started earlier in its block as written, so the
+checks do not depend on each other. A 1-bit walk then admits the starts in order with at most one gap record
+per block. The room bases are registered a cycle ahead. Words written at the last clock edge are taken off
+there because `data_free` shows them a cycle late, and space freed by the merge in the meantime is seen a
+cycle later. Link records and the window-end gap record are written in cycles without a block, and a link
+record waits until the placement stage holds no record, since the stamp of the last record is taken there.
 
-## Remaining work
+| Step | Change | TRELLIS_COMB | Frequency | Worst path after the step |
+|---|---|---|---|---|
+| 8a | four stages, walk on a narrow state | 19,615 | 11.98 MHz | record fields, kept body words, admission, gap stamp |
+| 8b | fields registered apart from admission, independent room checks | 20,172 | 18.71 MHz | `data_count`, room, admission, link stamp, window-end gap |
+| 8c | room bases registered, link and window-end gap records only in cycles without a block | 17,979 | 25.81 MHz | walk, DLLP pattern |
+| 8d | DLLP compares a cycle early, CRC state and set kind compare out of the walk | 18,523 | 28.50 MHz | drop counts added in series into the gap counts |
+| 8e | drop counts summed in the placement stage | 19,265 | 30.78 MHz | walk, pattern sources |
+| 8f | carried DLLP pattern on its own track | 18,797 | 36.11 MHz | admission, last record stamp, link stamp |
+| 8g | set kind compare by position | 19,371 | 34.86 MHz | same as 8f |
+| 8h | last record stamp and error log choice in the placement stage | 18,177 | 38.64 MHz | pattern compare select, carried pattern track, walk, clock enables of the pattern entries |
+| 8i | pattern entries held as the carried track's entries and the last block's words, chosen by a 4-bit register | 18,168 | 38.29 MHz | walk, as below |
 
-The walk has to be split. The run decision at each symbol time must depend only on a narrow state (open
-record kind, pattern position, admitted flag), with the DLLP and TS comparisons made in parallel against every
-record that can be open at that symbol time, and a prefix network choosing among them. Counts, headers and
-data placement then move to a second pipeline stage that works from per-symbol-time events. The closed-record
-queue and the 16-word data port stay large in any form. By a count of their multiplexers, not measured
-separately, they take roughly 1,500 and 1,300 LUTs as built.
+Steps 8g and 8i changed only the walk, and their small drops are placement noise. Step 8i takes the
+96 pattern flip-flops off the end of the run decisions, which leaves the run decisions alone on the worst
+path.
+
+Synthesis of each stage alone (`synth_ecp5`, LUT4 and FFs) gives scan 645 and 54, walk 3,030 and 537,
+fields 5,628 and 1,419, records with placement 7,714 and 3,271. The six record headers of the fields stage,
+the closed-record queue with its four rotated append slots and the 16-word data port take most of the
+logic.
+
+## What limits timing now
+
+The worst path (26.11 ns, 29 cells) starts at the walk's `run_open`, goes through the run decisions of the
+five symbol times (run kind, open and carried flags, record start) and ends at a clock enable that depends
+on the record start left open. Routing is 75% of it. The next step is to decide each symbol time's run
+kind from the last deciding event before it (idle or junk, TLP start or end, DLLP end, set end, SKP set
+start), which leaves only consecutive SKP sets and the run limit as a short chain, and to register the
+record start before it drives any enable.
+
+## Behaviour
+
+The record stream of version 7 is kept, with these changes, each in line with the specification:
+
+* At a flush, the symbol times of a partial ordered set or DLLP become junk symbol times of an idle run,
+  joining an open idle run or starting one at the set's first symbol time. An open SKP set at a flush is
+  counted as complete.
+* An idle run is closed at the last symbol time of a DLLP or ordered set that follows it, not at its first,
+  so that a partial set at a flush can still join it.
+* Near a full record FIFO, a record can be dropped where version 7 admitted it, because records started
+  earlier in the same block count as written and freed space is seen a cycle later.
+* A partial set at a flush counts one framing error, not one per symbol time.
+
+## Tests
+
+`tests/compressor_smoke/run.sh` passes (52 passed, 0 failed): Verilator lint with `-Wall`, Icarus
+elaboration and 50 testbench checks. The new cases cover a flush inside a TS1 after an idle run, inside an
+EIOS after a TS1 run, inside a set after a DLLP, inside a SKP set, and DLLP patterns of three and two
+entries across blocks. Version 7 fails the four flush cases and passes the others. The watermark checks
+now wait 8 cycles after the last block, for the longer pipeline. `run.sh --planted` fails as it must
+(51 passed, 2 failed). Icarus still prints 63 "sorry" messages on constant selects in functions called
+from `always_comb` (version 7: 113).
+
+The top-level testbench (`tests/top/run.sh`) was run on an export of the committed tree with the
+compressor of step 8h, and on the same export with version 7. The two runs gave the same result for every
+step. Step 8i was run on `fast_words` alone, with the same result. In 8
+of 9 cases neither link came up (no block reached the parsers), so the traces held only the capture
+records, and the compressor's listed failures (records before T1 dropped after a stop, the drain hang, TS
+symbol order, 16-symbol unknown sets, the cut bit, TLPs dropped at light load) could not be observed. In
+`fast_words`, direction A came up and all 199 records matched the model in both versions.
 
 ## Not checked
 
-Hold timing and seeds other than the default were not examined. The script itself ran versions 5 and 7.
-Versions 4 and 6 were run with the same two commands from a copy of the script that wrote to another build
-folder.
+Hold timing and seeds other than the default were not examined. The smoke testbench runs in Verilator only,
+and no netlist simulation was made.
