@@ -56,9 +56,11 @@ deserializers (ALIGNWD). After each slip, and after a word-domain reset, it wait
 A window is full when all four lanes see COM in it.
 
 * A position is accepted after two full windows in a row, with no window between
-  them that missed a lane, within 4,096 words of the start of its trial.
+  them that missed a lane, within 2,048 words of the start of its trial. That
+  leaves room for two SKP ordered sets, which come at most 1,538 symbol times
+  (513 words) apart.
 * Otherwise the unit slips one bit and tries again. The seven positions take at
-  most 7 x 4,112 words (336 us).
+  most 7 x 2,064 words (169 us).
 * Once aligned, ``pattern_mismatch`` is raised after 16,384 words (191 us)
   without a full window, and held until the word domain is reset.
 
@@ -891,8 +893,8 @@ the link-up record is stamped and written, and blocks flow again.
      - 0.1 us
      - 3 core cycles and 2 word cycles
    * - Word alignment
-     - 336 us
-     - 7 trials of 4,112 words at 85.714 MHz
+     - 169 us
+     - 7 trials of 2,064 words at 85.714 MHz
    * - Lane deskew lock
      - 12.3 us
      - two agreeing COM windows, at most two SKP intervals of 1,538 symbol
@@ -901,11 +903,11 @@ the link-up record is stamped and written, and blocks flow again.
      - 1 us
      - allowance, written from the reserve
    * - Total
-     - 15.37 ms
+     - 15.20 ms
      -
    * - Limit
      - 20 ms
-     - margin 4.63 ms
+     - margin 4.80 ms
 
 The PLL lock time is taken from the LFE5U-85F family data sheet, sysCLOCK PLL
 timing, as an assumed figure, and is not measured. The budget also assumes that

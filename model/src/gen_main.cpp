@@ -10,7 +10,7 @@ using namespace analyzer;
 
 static int usage() {
   std::cerr << "usage: gen [--mix NAME] [--seed N] [--symbol-times N] [--skew L0,L1,L2,L3] [--skew-b L0,L1,L2,L3]\n"
-               "           [--base STAMP] [--down-at N] [--down-length N] [--down-direction A|B|both]\n"
+               "           [--base STAMP] [--down-at N] [--down-length N] [--down-direction A|B|both] [--training N]\n"
                "           [--prefix PATH] [--logical-a F] [--logical-b F] [--wire-a F] [--wire-b F]\n"
                "           [--blocks-a F] [--blocks-b F]\n"
                "mixes:";
@@ -36,7 +36,7 @@ int main(int argc, char** argv) {
   try {
     Options options(argc, argv,
                     {"mix", "seed", "symbol-times", "skew", "skew-b", "base", "down-at", "down-length",
-                     "down-direction", "prefix", "logical-a", "logical-b", "wire-a", "wire-b", "blocks-a", "blocks-b"},
+                     "down-direction", "training", "prefix", "logical-a", "logical-b", "wire-a", "wire-b", "blocks-a", "blocks-b"},
                     {"help"});
     if (options.has("help") || !options.positional().empty()) return usage();
     if (!scrambler_self_check()) {
@@ -54,6 +54,7 @@ int main(int argc, char** argv) {
     settings.down_given = options.has("down-at");
     settings.down_at = options.number("down-at", 0);
     settings.down_length = options.number("down-length", 400);
+    settings.training = options.number("training", 0);
     const std::string direction = options.text("down-direction", "A");
     if (direction == "A") settings.down_direction = 0;
     else if (direction == "B") settings.down_direction = 1;

@@ -191,6 +191,12 @@ class Traffic {
     ++out_.ordered_sets;
   }
 
+  // Repeat the training prefix until it covers the given symbol times
+  void training_for(uint64_t length) {
+    const uint64_t start = time;
+    do training(); while (time - start < length);
+  }
+
   void training() {
     training_set(OS_TS1);
     training_set(OS_TS1);
@@ -513,15 +519,16 @@ void generate(const GeneratorSettings& settings, GeneratedDirection out[2]) {
     bool went_down = false;
 
     std::vector<Segment> segments(1);
-    traffic.training();
+    traffic.training_for(settings.training);
     segments.back().block_start_time = traffic.time;
     traffic.start_traffic_clock();
+    const uint64_t traffic_start = traffic.time;
 
-    while (traffic.time < settings.symbol_times) {
+    while (traffic.time < settings.symbol_times + traffic_start) {
       traffic.maybe_skp();
 
       // Take the link down after an EIOS, padded to a whole block
-      if (goes_down && !went_down && traffic.time >= down_at) {
+      if (goes_down && !went_down && traffic.time >= down_at + traffic_start) {
         went_down = true;
         traffic.short_set(SYM_IDL);
         const uint64_t into_block = (traffic.time - segments.back().block_start_time) % SYMBOL_TIMES_PER_BLOCK;
@@ -535,7 +542,7 @@ void generate(const GeneratorSettings& settings, GeneratedDirection out[2]) {
         next.first_line = result.logical.size();
         next.start_time = traffic.time;
         segments.push_back(next);
-        traffic.training();
+        traffic.training_for(settings.training);
         segments.back().block_start_time = traffic.time;
         traffic.start_traffic_clock();
         continue;
@@ -559,7 +566,8 @@ void generate(const GeneratorSettings& settings, GeneratedDirection out[2]) {
       std::snprintf(text, sizeof text,
                     "segment from symbol time %llu: training %u symbol times, blocks from symbol time %llu, "
                     "stamp %012llx",
-                    (unsigned long long)segment.start_time, TRAINING_SYMBOL_TIMES,
+                    (unsigned long long)segment.start_time,
+                    unsigned(segment.block_start_time - segment.start_time),
                     (unsigned long long)segment.block_start_time,
                     (unsigned long long)(offset + segment.block_start_time));
       result.notes.push_back(text);

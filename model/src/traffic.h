@@ -19,6 +19,7 @@ struct GeneratorSettings {
   bool down_given = false;
   uint64_t down_at = 0;
   uint64_t down_length = 400;
+  uint64_t training = 0;
   int down_direction = 0;  // 0 A, 1 B, 2 both
 };
 

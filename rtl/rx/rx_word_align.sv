@@ -86,10 +86,11 @@ module rx_word_align (
     end
   end
 
-  // Try each bit position for 4,096 words. Take it after two full windows in a
-  // row, because one window can be met by chance in scrambled data.
+  // Try each bit position for 2,048 words, room for two SKP ordered sets 1,538
+  // symbol times apart. Take it after two full windows in a row, because one
+  // window can be met by chance in scrambled data.
   logic [4:0]  settle;
-  logic [11:0] dwell;
+  logic [10:0] dwell;
   logic        full_once;
 
   assign settling = settle != 5'd0;
@@ -114,7 +115,7 @@ module rx_word_align (
           align_word <= 1'b1;
           settle     <= SETTLE_WORDS;
         end else begin
-          dwell <= dwell + 12'd1;
+          dwell <= dwell + 11'd1;
           if (window_closed) full_once <= window_full;
         end
       end

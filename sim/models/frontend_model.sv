@@ -7,7 +7,7 @@ module frontend_model #(
   parameter real   WORD_PPM       = 0.0,
   parameter real   LINK_PPM       = 0.0,
   parameter real   START_NS       = 100.0,
-  parameter int    MAX_LINES      = 65536
+  parameter int    MAX_LINES      = 262144
 ) (
   output logic        clk_p,
   output logic [15:0] data_p,

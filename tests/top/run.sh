@@ -108,8 +108,10 @@ run_case() {
 
   # Simulate, passing progress lines through
   echo "[$name] simulating"
+  # Send the data one bit behind the clock, where the divider starts, so words align without a slip;
+  # a case's own plusargs come first and win
   (cd "$dir" && timeout "$SIM_TIMEOUT" "$OUT/obj_$build/tb_top" +case="$name" \
-      +wire_a=gen_a.wire +wire_b=gen_b.wire $plusargs) > "$dir/sim.log" 2>&1 &
+      +wire_a=gen_a.wire +wire_b=gen_b.wire $plusargs +bit_delay_a=1 +bit_delay_b=1) > "$dir/sim.log" 2>&1 &
   local sim=$!
   tail -n +1 -f --pid=$sim "$dir/sim.log" 2>/dev/null | grep --line-buffered -E "^\[$name\] ([0-9.]+ us|FAIL|figures|at the time-out)"
   wait $sim
