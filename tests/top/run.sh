@@ -133,8 +133,11 @@ run_case() {
     local t0 t1 truncate
     read -r t0 t1 < "$dir/window.txt" 2>/dev/null || { t0=0; t1=0; }
     truncate=$(echo "$plusargs" | grep -o '+truncate=[0-9]*' | cut -d= -f2)
+    # A full trace stops itself, so its end record has the full bit and not the host-stop bit
+    local end_info=2
+    case "$figure_options" in *--expect-full*) end_info=1 ;; esac
     step "model" "$BIN/model" --t0 "$t0" --t1 "$t1" --truncate "${truncate:-256}" --build-id 0x7e570001 \
-      "$dir/model_a.txt" "$dir/model_b.txt" "$dir/model.txt"
+      --end-info "$end_info" "$dir/model_a.txt" "$dir/model_b.txt" "$dir/model.txt"
     "$BIN/check" --link-slack $LINK_SLACK "$dir/trace.txt" "$dir/model.txt" > "$dir/check.log" 2>&1
     local check_status=$?
     cat "$dir/check.log" >> "$log"

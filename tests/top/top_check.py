@@ -81,10 +81,10 @@ def prepare(args):
         with open(target, "w") as out:
             for kind, stamp, value in read_blocks(source):
                 if kind == "B":
-                    # The model refuses a block that starts on the previous block's last stamp
-                    if stamp < floor:
+                    # The model refuses a block that starts before the previous block's last stamp
+                    if stamp < floor - 1:
                         tally.check(False, "%s block stamp %012x starts below %012x, the model will refuse it"
-                                    % (source, stamp, floor))
+                                    % (source, stamp, floor - 1))
                     floor = stamp + 5
                     out.write("B %012x %s\n" % (stamp, " ".join("%09x" % symbol for symbol in value)))
                     continue
@@ -162,26 +162,32 @@ def logical(args):
             if index >= len(expected):
                 break
             stream = expected[index]
-            # Widen the probe until it fits one place only
+            # Anchor on the first 40-symbol-time probe that fits one place only, because
+            # the training prefix repeats and the flush can pad the tail
             window = min(40, len(symbols))
-            while True:
-                probe = symbols[:window]
+            places = []
+            probe_at = 0
+            for probe_at in range(0, max(1, len(symbols) - window + 1), window):
+                probe = symbols[probe_at:probe_at + window]
                 places = [i for i in range(len(stream) - window + 1) if stream[i:i + window] == probe]
-                if len(places) <= 1 or window == len(symbols):
+                if len(places) == 1:
                     break
-                window = min(2 * window, len(symbols))
             tally.check(len(places) == 1 and window > 0,
-                        "%s segment %d: first %d symbol times found once in the logical stream (%d places)"
+                        "%s segment %d: a %d-symbol-time probe found once in the logical stream (%d places)"
                         % (name, index, window, len(places)))
-            if len(places) != 1:
+            if len(places) != 1 or places[0] < probe_at:
                 continue
-            start = places[0]
+            start = places[0] - probe_at
             # Blocks must begin right after a COM symbol time, where deskew locks
             before = [i for i in range(max(0, start - 16), start) if stream[i][0] == 0x1BC]
+            # Allow the flush tail: up to 11 symbol times with lanes 1 to 3 drained to data 00
             bad = None
             for offset, lanes in enumerate(symbols):
                 if start + offset >= len(stream) or stream[start + offset] != lanes:
-                    bad = offset
+                    tail = symbols[offset:]
+                    if not (len(tail) <= 11 and all(t[1] == t[2] == t[3] == 0 and not (t[0] & 0x100)
+                                                    for t in tail)):
+                        bad = offset
                     break
             tally.check(bad is None,
                         "%s segment %d: %d symbol times match logical %d to %d%s"
