@@ -213,7 +213,6 @@ def figures(args):
     gap_records = [0, 0]
     dropped_packets = [0, 0]
     dropped_symbols = [0, 0]
-    last_before_end = []
     end = None
     words = 0
     words_to_end = 0
@@ -226,7 +225,6 @@ def figures(args):
         if kind == END:
             end = record
             words_to_end = words
-            last_before_end = records[max(0, position - 4):position]
             continue
         counts[kind] = counts.get(kind, 0) + 1
         if kind == GAP and len(record) >= 5:
@@ -253,10 +251,10 @@ def figures(args):
         tally.check(counts.get(9, 0) >= 1 and counts.get(10, 0) >= 1, "link-down and link-up records in the trace")
     if args.expect_full:
         tally.check(full == 1, "end record has the trace full bit")
-        kinds = [(kind_of(record), (record[0] >> 27) & 1) for record in last_before_end]
-        tally.check((GAP, 0) in kinds and (GAP, 1) in kinds,
-                    "final gap records of both directions ahead of the end record (%s)"
-                    % " ".join("%s/%s" % (RECORD_NAMES.get(kind, kind), "AB"[direction]) for kind, direction in kinds))
+        # Every drop of the capture, the final ones included, must be in a gap record
+        tally.check(dropped_packets[0] == end[3] and dropped_packets[1] == end[4],
+                    "gap records carry the end record's drop counts (A %d of %d, B %d of %d)"
+                    % (dropped_packets[0], end[3], dropped_packets[1], end[4]))
         if args.trace_length is not None:
             tally.check(words_to_end == args.trace_length,
                         "records through the end record fill %d words, TRACE_LENGTH %d"
