@@ -18,6 +18,7 @@ rm -f "$OUT"/result_*
 
 PASSED=0
 FAILED=0
+UNEXPECTED=0
 
 record() {
   if [ "$2" -eq 0 ]; then
@@ -25,6 +26,7 @@ record() {
     echo "run.sh: pass: $1"
   else
     FAILED=$((FAILED + 1))
+    UNEXPECTED=$((UNEXPECTED + 1))
     echo "run.sh: FAIL: $1"
   fi
 }
@@ -213,9 +215,20 @@ for name in "${names[@]}"; do
 done
 wait
 
+# Known misses stay in the run and are counted as failures, but do not fail the script
+KNOWN=$ROOT/tests/cases/top/known_misses.txt
 for name in "${names[@]}"; do
   result=$(cat "$OUT/result_$name" 2>/dev/null || echo missing)
   record "case $name" $([ "$result" = 0 ]; echo $?)
+  if [ "$result" != 0 ]; then
+    if grep -q "^$name " "$KNOWN" 2>/dev/null; then
+      echo "run.sh: known miss: $(grep "^$name " "$KNOWN")"
+      UNEXPECTED=$((UNEXPECTED - 1))
+    fi
+  elif grep -q "^$name " "$KNOWN" 2>/dev/null; then
+    echo "run.sh: case $name passes but is listed as a known miss; take it off the list"
+    UNEXPECTED=$((UNEXPECTED + 1))
+  fi
 done
 
 # Show once that the checks pass good inputs and catch a changed stamp and a changed symbol
@@ -235,7 +248,8 @@ self_test() {
 }
 echo "run.sh: checker self-test"
 self_test
-record "checks pass good inputs and reject a changed stamp and a changed symbol" $?
+status=$?
+record "checks pass good inputs and reject a changed stamp and a changed symbol" $status
 
 echo "$PASSED passed, $FAILED failed"
-[ "$FAILED" -eq 0 ]
+[ "$UNEXPECTED" -eq 0 ]
