@@ -563,8 +563,8 @@ Drops and gap records
 ---------------------
 
 Records are dropped whole at one point per direction, the input of its record
-FIFO. A dropped record counts these symbol times: a TLP its true body length plus 2
-(plus 1 if cut),
+FIFO. A dropped record counts these symbol times: a TLP its true body length plus 2,
+or plus 1 if it was cut,
 a DLLP run 2 per DLLP, an ordered-set run 16 per set for EIEOS and 8-word
 records and 4 otherwise, and an idle run its aux field.
 
