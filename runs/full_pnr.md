@@ -21,3 +21,59 @@ twice.
 Fix: the word boundary is found from the data (COM on all four lanes within one
 deskew window at the tried bit-slip position), and the clock pad feeds only the
 PLL.
+
+## Run 2: the whole image routed, every clock but the reference misses
+
+Commit `f62c349` (first compressor, word boundary from COM), synthesis with the
+flattened flow, `scripts/pnr.sh 1` (seed 1, `--placer static`, no allow-fail or
+allow-unconstrained option). Placement and routing took about two hours, 6,469 s
+of it in router1, because the device was 93% full. Routing completed.
+
+| Resource | Used | Available |
+|---|---|---|
+| TRELLIS_COMB | 78,073 | 83,640 (93%) |
+| TRELLIS_FF | 30,878 | 83,640 |
+| DP16KD | 155 | 208 |
+| EHXPLLL | 3 | 4 |
+| IOLOGIC, SIOLOGIC | 90, 48 | 224, 141 |
+
+| Clock | Target | Placer estimate | Routed |
+|---|---|---|---|
+| core_clk | 62.50 MHz | 6.94 MHz | 7.59 MHz, fail |
+| word_clk A | 85.73 MHz | 100.30 MHz | 84.50 MHz, fail |
+| word_clk B | 85.73 MHz | 91.21 MHz | 81.52 MHz, fail |
+| sdram_clk | 125.00 MHz | 94.27 MHz | 107.50 MHz, fail |
+| usb_clk | 60.00 MHz | 49.65 MHz | 38.20 MHz, fail |
+| ref_clk_25 | 25.00 MHz | 167.28 MHz | 189.54 MHz, pass |
+
+nextpnr reported no hold violation. The worst core path is the first
+compressor's walk through five symbol times:
+
+    Source path[0].compress.v_rec_phase_TRELLIS_FF_DI_Q_TRELLIS_FF_Q.Q
+    Sink   path[0].compress.v_rec_in_window_..._CCU2C_COUT$CCU2_COMB0.FCI
+
+The receive word clocks lose about 30% against their out-of-context figures
+(114 MHz target met there), the SDRAM domain loses about a quarter against its
+143 MHz, and the USB side falls from 105.63 MHz to 38.20 MHz on a path from the
+command parser's fields into the register request crossing, which the full
+device spreads out. The picture is `full_pnr_run2_placement.png`.
+
+Fix that followed: the compressor was restructured (38.29 MHz out of context),
+synthesis keeps the hierarchy (about 11 minutes instead of 31), and a third
+compressor structure is being tried.
+
+## Run 3: current design, placement only by the time of this record
+
+Commit `cdc12f0` (second compressor), hierarchical synthesis: 65,789 LUT4,
+4,745 CCU2C, 37,887 TRELLIS_FF, 155 DP16KD; after packing 79,421 of 83,640
+logic cells (94%). A placement-only run (`--no-route`, seed 1, static placer)
+gives these estimates: core_clk 23.65 MHz, word_clk A and B 82.64 and
+83.70 MHz, sdram_clk 94.26 MHz, usb_clk 105.06 MHz, ref_clk_25 186.74 MHz. The
+picture is `full_pnr_run3_placement.png`. Full runs with router1 and router2 on
+the same netlist were still routing (router2 with about 40,000 overused wires
+after 14 iterations) when this record was written, so no routed figure is
+claimed for this commit.
+
+The limit is size before timing: the image needs about 94% of the logic cells
+against the requirements' estimate of 57%, and the compressors alone take about
+36,000 of them.
