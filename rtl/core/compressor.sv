@@ -249,6 +249,8 @@ module compressor
   logic [5:0][95:0]  field_header;
   logic [5:0][15:0]  field_drop_packets, field_drop_symbols;
   logic [5:0][3:0]   field_words;
+  logic [4:0][4:0]   field_words_before;
+  logic [4:0][2:0]   field_starts_before;
   logic [4:0]        field_start;
   logic [4:0][1:0]   field_need;
   logic [4:0]        field_start_ts;
@@ -277,7 +279,8 @@ module compressor
     .walk_tlp_body_words, .walk_tlp_sequence, .walk_dllp_word, .walk_dllp_crc_ok, .walk_os_kind,
     .walk_os_symbols, .walk_os_kflags, .walk_origin, .walk_carried_stamp, .truncate_words,
     .field_valid, .field_flush, .field_carried_open, .field_closes, .field_end_boundary, .field_window,
-    .field_header, .field_drop_packets, .field_drop_symbols, .field_words, .field_start, .field_need,
+    .field_header, .field_drop_packets, .field_drop_symbols, .field_words, .field_words_before,
+    .field_starts_before, .field_start, .field_need,
     .field_start_ts, .field_owner, .field_prim, .field_prim_word, .field_ts_symbols, .field_ts_kflags,
     .field_end_open, .field_end_record, .field_horizon_open, .field_horizon, .field_next_stamp,
     .field_increments, .field_error_valid, .field_error_code, .field_error_stamp
@@ -294,7 +297,8 @@ module compressor
   compressor_records #(.DIRECTION(DIRECTION)) records (
     .clk, .rst_n,
     .field_valid, .field_flush, .field_carried_open, .field_closes, .field_end_boundary, .field_window,
-    .field_header, .field_drop_packets, .field_drop_symbols, .field_words, .field_start, .field_need,
+    .field_header, .field_drop_packets, .field_drop_symbols, .field_words, .field_words_before,
+    .field_starts_before, .field_start, .field_need,
     .field_start_ts, .field_owner, .field_prim, .field_prim_word, .field_ts_symbols, .field_ts_kflags,
     .field_end_open, .field_end_record, .field_horizon_open, .field_horizon, .field_next_stamp,
     .field_increments, .field_error_valid, .field_error_code, .field_error_stamp,

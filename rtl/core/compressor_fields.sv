@@ -61,6 +61,8 @@ module compressor_fields
   output logic [5:0][15:0]  field_drop_packets,
   output logic [5:0][15:0]  field_drop_symbols,
   output logic [5:0][3:0]   field_words,
+  output logic [4:0][4:0]   field_words_before,
+  output logic [4:0][2:0]   field_starts_before,
   output logic [4:0]        field_start,
   output logic [4:0][1:0]   field_need,
   output logic [4:0]        field_start_ts,
@@ -250,22 +252,63 @@ module compressor_fields
       // Count what a dropped record held
       rec_drop_packets[r] = (rec_type[r] == ST_TLP) ? 16'd1 : (rec_type[r] == ST_DLLP) ? rec_count[r] : 16'd0;
       rec_drop_symbols[r] = (rec_type[r] != ST_TLP) ? rec_symbols[r]
-                          : rec_ended[r] ? 16'(walk_tlp_body_words) + 16'd2 + 16'(walk_tlp_flags[0])
+                          : rec_ended[r] ? 16'(walk_tlp_body_words) + (walk_tlp_flags[0] ? 16'd1 : 16'd2)
                           : 16'(rec_index[r]) + 16'd3;
     end
   end
 
+  // Compare every small body word count with the truncation limits a cycle early. A body word in the
+  // STP symbol time itself counts as 2,047 words ahead, as the 11-bit difference wraps there.
+  logic [3:0] short_room, long_room;
+  logic       short_wrap, long_wrap;
+  always_ff @(posedge clk) begin
+    for (int v = 0; v < 4; v++) begin
+      short_room[v] <= 12'(v) < 12'd3 + 12'(truncate_words);
+      long_room[v]  <= 12'(v) < 12'd4 + 12'(truncate_words);
+    end
+    short_wrap <= 12'd2047 < 12'd3 + 12'(truncate_words);
+    long_wrap  <= 12'd2047 < 12'd4 + 12'(truncate_words);
+  end
+
+  // Compare the carried TLP's word index with its limit for each count of body words ahead
+  logic [4:0] carried_room;
+  always_comb
+    for (int b = 0; b < 5; b++) begin
+      logic [10:0] s_index;
+      logic        s_below_carried, s_below_short, s_below_long;
+      s_index         = carried_index + 11'(b);
+      s_below_carried = 12'(s_index) < carried_limit;
+      s_below_short   = 12'(s_index) < limit_short;
+      s_below_long    = 12'(s_index) < limit_long;
+      if (carried_index != 11'd0) carried_room[b] = s_below_carried;
+      else                        carried_room[b] = rec_fmt[CARRIED] ? s_below_long : s_below_short;
+    end
+
+  // Take Fmt bit 0 from the first body word after each symbol time. A body word owned by a TLP started
+  // earlier in the block lies inside that TLP, so its first body word does too and the record's end
+  // need not be known.
+  logic [4:0] fmt_after;
+  always_comb
+    for (int r = 0; r < 5; r++) begin
+      fmt_after[r] = 1'b0;
+      for (int x = 4; x >= 0; x--) if (walk_body_valid[x] && x > r) fmt_after[r] = body_fmt[x];
+    end
+
   // Keep body words below the TLP's limit, counted from its STP symbol time
   always_comb begin : keep
-    logic [10:0] s_before;
+    logic [1:0] s_ahead;
+    logic       s_room;
     for (int x = 0; x < 5; x++) begin
-      s_before = 11'd0;
-      prim[x]  = walk_valid && walk_append[x];
-      for (int r = 0; r < 6; r++) begin
-        if (walk_owner[x] == 3'(r)) begin
-          s_before = (r == CARRIED) ? carried_index + 11'(body_before[x])
-                                    : 11'(body_before[x] - body_before[r + 1]);
-          if (rec_type[r] == ST_TLP && walk_body_valid[x] && walk_valid && 12'(s_before) < rec_limit[r])
+      prim[x] = walk_valid && walk_append[x];
+      if (walk_owner[x] == 3'(CARRIED) && walk_carried_type == ST_TLP && walk_body_valid[x] && walk_valid
+          && carried_room[body_before[x]])
+        prim[x] = 1'b1;
+      for (int r = 0; r < 5; r++) begin
+        if (r <= x) begin
+          s_ahead = 2'(body_before[x] - body_before[r + 1]);
+          if (x > r) s_room = fmt_after[r] ? long_room[s_ahead] : short_room[s_ahead];
+          else       s_room = rec_fmt[r] ? long_wrap : short_wrap;
+          if (walk_owner[x] == 3'(r) && walk_start_type[r] == ST_TLP && walk_body_valid[x] && walk_valid && s_room)
             prim[x] = 1'b1;
         end
       end
@@ -280,6 +323,29 @@ module compressor_fields
         s_own_range[x] = (r == CARRIED || x >= r) && 3'(x) < rec_end_boundary[r];
       rec_words[r] = 4'(ones(prim & s_own_range))
                      + ((r != CARRIED && walk_start[r] && walk_start_ts[r] && walk_valid) ? 4'd5 : 4'd0);
+    end
+  end
+
+  // Sum the words and starts ahead of each start for the room checks. The ranges of the records started
+  // in a block never overlap, so one count over their union gives the sum.
+  logic [4:0][4:0] words_before;
+  logic [4:0][2:0] starts_before;
+
+  always_comb begin : ahead
+    logic [4:0] s_union, s_started, s_sets;
+    for (int r = 0; r < 5; r++) begin
+      s_union   = 5'd0;
+      s_started = 5'd0;
+      s_sets    = 5'd0;
+      for (int j = 0; j < 5; j++)
+        if (j < r && block && walk_start[j]) begin
+          s_started[j] = 1'b1;
+          s_sets[j]    = walk_start_ts[j] && walk_valid;
+          for (int x = 0; x < 5; x++)
+            if (x >= j && 3'(x) < rec_end_boundary[j]) s_union[x] = 1'b1;
+        end
+      words_before[r]  = 5'(ones(prim & s_union)) + 5'd5 * 5'(ones(s_sets));
+      starts_before[r] = ones(s_started);
     end
   end
 
@@ -404,6 +470,8 @@ module compressor_fields
     field_drop_packets <= rec_drop_packets;
     field_drop_symbols <= rec_drop_symbols;
     field_words        <= rec_words;
+    field_words_before <= words_before;
+    field_starts_before <= starts_before;
     field_start        <= block ? walk_start : 5'd0;
     for (int k = 0; k < 5; k++)
       field_need[k] <= (walk_start_type[k] == ST_TLP) ? NEED_TLP : (walk_start_type[k] == ST_DLLP) ? NEED_DLLP

@@ -18,6 +18,8 @@ module compressor_records
   input  logic [5:0][15:0]  field_drop_packets,
   input  logic [5:0][15:0]  field_drop_symbols,
   input  logic [5:0][3:0]   field_words,
+  input  logic [4:0][4:0]   field_words_before,
+  input  logic [4:0][2:0]   field_starts_before,
   input  logic [4:0]        field_start,
   input  logic [4:0][1:0]   field_need,
   input  logic [4:0]        field_start_ts,
@@ -114,7 +116,9 @@ module compressor_records
 
   // Drops, link events and bookkeeping
   logic              drop_pending;
-  logic [47:0]       drop_stamp;
+  logic [47:0]       drop_stamp, drop_stamp_now;
+  logic              drop_taken;
+  logic [2:0]        drop_taken_start;
   logic              flush_seen;
   logic [47:0]       next_stamp, last_stamp;
   logic [12:0]       tlp_need;
@@ -139,7 +143,9 @@ module compressor_records
   logic              place_gap_valid;
   logic [1:0]        place_gap_slot;
   logic [2:0]        place_gap_index;
-  logic [47:0]       place_gap_stamp;
+  logic              place_gap_taken;
+  logic [2:0]        place_gap_start;
+  logic [47:0]       place_gap_held;
   logic [5:0]        place_dropped, place_dropped_early;
   logic              place_gap_all;
   logic [5:0][15:0]  place_drop_packets, place_drop_symbols;
@@ -153,12 +159,15 @@ module compressor_records
   logic [15:0]       place_ts_kflags;
   logic [4:0]        place_words;
   logic              place_drop_pending;
-  logic [47:0]       place_drop_stamp;
   logic              place_hold;
   logic [47:0]       place_hold_stamp;
   logic [47:0]       place_next_stamp;
   logic              place_quiet;
   logic [11:0][2:0]  place_increments;
+
+  // Take the stamp of a first dropped record from the placement stage's copy of the headers, a cycle
+  // after the admission that chose it, so that the 48-bit choice does not follow the admission
+  assign drop_stamp_now = drop_taken ? header_stamp(place_header[drop_taken_start]) : drop_stamp;
 
   // Closed record queue
   logic [QUEUE_DEPTH-1:0][95:0] queue;
@@ -198,16 +207,12 @@ module compressor_records
   end
 
   // Room left ahead of this block's records, with the placement stage's records counted as written
-  logic [3:0][5:0]    data_margin;
   logic [3:0]         header_margin, queue_margin;
   logic signed [7:0]  data_left, header_left;
   logic signed [4:0]  queue_room;
 
   always_comb begin
-    for (int n = 0; n < 4; n++) begin
-      data_left = data_base[n] - 8'(place_words);
-      data_margin[n] = (data_left < 0) ? 6'h20 : (data_left > 31) ? 6'd31 : {1'b0, data_left[4:0]};
-    end
+    data_left     = data_base[0] - 8'(place_words);
     header_left   = header_base - 8'(place_appends);
     queue_room    = 5'(QUEUE_DEPTH) - 5'(queue_count) + 5'(commit_count) - 5'(place_appends) - 5'd1;
     header_margin = (header_left < 0) ? 4'h8 : (header_left > 7) ? 4'd7 : {1'b0, header_left[2:0]};
@@ -222,35 +227,36 @@ module compressor_records
   endfunction
 
   // Room checks for each start, with and without a gap record ahead of it. Records started earlier in
-  // the block count as written even if they were dropped, which keeps the checks independent.
+  // the block count as written even if they were dropped, which keeps the checks independent. The
+  // fields stage sums the earlier starts.
+  //
+  // The data check compares the placement stage's words, which come from the last admission, with a
+  // threshold made from the other registers, so that they meet only at the last compare. Both
+  // outcomes of the carried record's admission are checked and one is chosen at the end.
   logic [4:0] fit_plain, fit_gap;
   logic       carried_append;
 
   always_comb begin : room
-    logic [4:0] s_words;
-    logic [3:0] s_appends, s_used;
-    logic [5:0] s_margin;
+    logic [5:0]        s_words;
+    logic [3:0]        s_used;
+    logic signed [8:0] s_threshold;
+    logic [1:0]        s_fit;
     carried_append = field_carried_open && field_closes[CARRIED] && carried_admitted;
-    s_words   = (field_carried_open && carried_admitted) ? 5'(field_words[CARRIED]) : 5'd0;
-    s_appends = {3'd0, carried_append};
     for (int r = 0; r < 5; r++) begin
-      s_margin = data_margin[field_need[r]];
       for (int g = 0; g < 2; g++) begin
-        s_used = s_appends + 4'(g);
-        if (!s_margin[5] && 6'(s_words) + 6'(2 * g) <= {1'b0, s_margin[4:0]}
-            && !header_margin[3] && s_used <= {1'b0, header_margin[2:0]}
-            && !queue_margin[3] && s_used <= {1'b0, queue_margin[2:0]}
-            && s_used + ((field_need[r] == NEED_TLP && r != 0) ? 4'd0 : 4'd1) <= 4'(APPEND_SLOTS)) begin
-          if (g == 0) fit_plain[r] = 1'b1;
-          else        fit_gap[r]   = 1'b1;
-        end else begin
-          if (g == 0) fit_plain[r] = 1'b0;
-          else        fit_gap[r]   = 1'b0;
+        for (int c = 0; c < 2; c++) begin
+          s_words = 6'(field_words_before[r]) + 6'(2 * g)
+                    + ((c == 1 && field_carried_open) ? 6'(field_words[CARRIED]) : 6'd0);
+          s_used  = 4'(field_starts_before[r]) + 4'(g)
+                    + ((c == 1 && field_carried_open && field_closes[CARRIED]) ? 4'd1 : 4'd0);
+          s_threshold = 9'(data_base[field_need[r]]) - $signed({3'd0, s_words});
+          s_fit[c] = s_words <= 6'd31 && $signed({4'd0, place_words}) <= s_threshold
+                     && !header_margin[3] && s_used <= {1'b0, header_margin[2:0]}
+                     && !queue_margin[3] && s_used <= {1'b0, queue_margin[2:0]}
+                     && s_used + ((field_need[r] == NEED_TLP && r != 0) ? 4'd0 : 4'd1) <= 4'(APPEND_SLOTS);
         end
-      end
-      if (field_start[r]) begin
-        s_words   = s_words + 5'(field_words[r]);
-        s_appends = s_appends + 4'd1;
+        if (g == 0) fit_plain[r] = s_fit[carried_admitted];
+        else        fit_gap[r]   = s_fit[carried_admitted];
       end
     end
   end
@@ -331,10 +337,6 @@ module compressor_records
     a_words   = 5'(ones(prim_valid)) + (a_ts ? 5'd5 : 5'd0) + (a_gap ? 5'd2 : 5'd0);
   end
 
-  // Stamps of the block's records
-  logic [5:0][47:0] rec_stamp;
-  always_comb for (int r = 0; r < 6; r++) rec_stamp[r] = header_stamp(field_header[r]);
-
   // Mark the dropped records and those ahead of the gap record, counted in the placement stage
   logic [5:0] dropped, dropped_early;
   always_comb
@@ -352,11 +354,29 @@ module compressor_records
   logic              v_pending, v_event_done, v_flush_seen, v_link;
   logic [1:0]        v_link_slot;
   logic [95:0]       v_link_header;
-  logic [47:0]       v_drop_stamp, v_next_stamp, v_horizon, v_gap_stamp;
+  logic [47:0]       v_next_stamp, v_horizon;
+  logic              v_gap_taken;
   logic              v_gap_all;
   logic              v_open, v_horizon_open;
-  logic [47:0]       s_floor, s_link_stamp;
+  logic [47:0]       s_link_stamp;
   logic              s_link_window, s_event_ready, s_link_room, s_end_gap_room;
+
+  // Stamp a link record with the latest of the event, the last record and the watermark. The three
+  // compares and the window checks of all three stamps run side by side.
+  logic link_from_event, link_from_last, event_in_window, last_in_window, mark_in_window;
+
+  function automatic logic in_window(input logic [47:0] stamp, input logic open, input logic [47:0] first,
+                                     input logic end_valid, input logic [47:0] last);
+    return open && stamp >= first && (!end_valid || stamp < last);
+  endfunction
+
+  always_comb begin
+    link_from_last  = last_stamp > watermark;
+    link_from_event = link_from_last ? event_stamp > last_stamp : event_stamp > watermark;
+    event_in_window = in_window(event_stamp, capture_open || window_end_valid, window_start, window_end_valid, window_end);
+    last_in_window  = in_window(last_stamp, capture_open || window_end_valid, window_start, window_end_valid, window_end);
+    mark_in_window  = in_window(watermark, capture_open || window_end_valid, window_start, window_end_valid, window_end);
+  end
 
   always_comb begin : bookkeeping
     v_gap        = a_gap;
@@ -370,14 +390,13 @@ module compressor_records
     v_link       = 1'b0;
     v_link_slot  = 2'd0;
     v_link_header = '0;
-    v_drop_stamp = a_drop_new ? rec_stamp[a_drop_start] : drop_stamp;
     v_open       = field_end_open;
 
     v_gap_all    = 1'b0;
 
     // Carry the next stamp and the gap record's stamp
     v_next_stamp = block ? field_next_stamp : next_stamp;
-    v_gap_stamp = a_gap_new ? rec_stamp[a_gap_start] : drop_stamp;
+    v_gap_taken  = a_gap_new;
 
     // Oldest stamp that can still reach a record after this block
     if (block) begin
@@ -391,18 +410,16 @@ module compressor_records
 
     // Write link records once the flush has closed everything, in a cycle without a block. The gap
     // and link records may take the reserve.
-    s_floor       = (last_stamp > watermark) ? last_stamp : watermark;
-    s_link_stamp  = (event_stamp > s_floor) ? event_stamp : s_floor;
-    s_link_window = (capture_open || window_end_valid) && s_link_stamp >= window_start
-                    && (!window_end_valid || s_link_stamp < window_end);
+    s_link_stamp  = link_from_event ? event_stamp : link_from_last ? last_stamp : watermark;
+    s_link_window = link_from_event ? event_in_window : link_from_last ? last_in_window : mark_in_window;
     s_event_ready = event_valid && !event_done && !block && !(place_valid && place_appends != 3'd0)
                     && (event_is_up || (flush_seen && !open_after));
-    s_link_room   = !data_margin[0][5] && header_left >= -8'sd2
+    s_link_room   = data_left >= 0 && header_left >= -8'sd2
                     && 5'(queue_count) - 5'(commit_count) + 5'(place_appends) + 5'd2 <= 5'(QUEUE_DEPTH);
     if (s_event_ready && s_link_room) begin
       if (!event_is_up && drop_pending) begin
         v_gap          = 1'b1;
-        v_gap_stamp    = drop_stamp;
+        v_gap_taken    = 1'b0;
         v_gap_slot     = 2'd0;
         v_gap_index    = 3'd0;
         v_appends      = 3'd1;
@@ -422,12 +439,12 @@ module compressor_records
     end
 
     // Write the last gap record once the window has closed behind it, in a cycle without a block
-    s_end_gap_room = !data_margin[0][5] && header_left >= -8'sd3
+    s_end_gap_room = data_left >= 0 && header_left >= -8'sd3
                      && 5'(queue_count) - 5'(commit_count) + 5'(place_appends) + 5'd1 <= 5'(QUEUE_DEPTH);
     if (drop_pending && !block && !v_event_done && window_end_valid && s_end_gap_room
         && (hold_open ? hold_stamp : (link_up ? next_stamp : lagged_timebase)) >= window_end) begin
       v_gap          = 1'b1;
-      v_gap_stamp    = drop_stamp;
+      v_gap_taken    = 1'b0;
       v_gap_slot     = 2'd0;
       v_gap_index    = 3'd0;
       v_appends      = 3'd1;
@@ -447,6 +464,8 @@ module compressor_records
       carried_admitted <= 1'b0;
       drop_pending     <= 1'b0;
       drop_stamp       <= 48'd0;
+      drop_taken       <= 1'b0;
+      drop_taken_start <= 3'd0;
       flush_seen       <= 1'b0;
       next_stamp       <= 48'd0;
       open_after       <= 1'b0;
@@ -465,7 +484,6 @@ module compressor_records
       place_dropped    <= '0;
       place_dropped_early <= '0;
       place_gap_all    <= 1'b0;
-      place_drop_stamp <= 48'd0;
       place_hold       <= 1'b0;
       place_hold_stamp <= 48'd0;
       place_next_stamp <= 48'd0;
@@ -482,7 +500,9 @@ module compressor_records
         hold_stamp       <= v_horizon;
       end
       drop_pending  <= v_pending;
-      drop_stamp    <= v_drop_stamp;
+      drop_stamp    <= drop_stamp_now;
+      drop_taken    <= a_drop_new;
+      drop_taken_start <= a_drop_start;
       flush_seen    <= v_flush_seen;
       next_stamp    <= v_next_stamp;
       event_done    <= v_event_done;
@@ -495,7 +515,6 @@ module compressor_records
       place_prim_valid <= prim_valid;
       place_ts_valid   <= a_ts;
       place_drop_pending <= v_pending;
-      place_drop_stamp <= v_drop_stamp;
       place_hold       <= v_horizon_open;
       place_hold_stamp <= v_horizon;
       place_next_stamp <= v_next_stamp;
@@ -515,7 +534,9 @@ module compressor_records
     place_header_slot <= slot;
     place_gap_slot    <= v_gap_slot;
     place_gap_index   <= v_gap_index;
-    place_gap_stamp   <= v_gap_stamp;
+    place_gap_taken   <= v_gap_taken;
+    place_gap_start   <= a_gap_start;
+    place_gap_held    <= drop_stamp_now;
     place_drop_packets <= field_drop_packets;
     place_drop_symbols <= field_drop_symbols;
     place_link_slot   <= v_link_slot;
@@ -543,21 +564,18 @@ module compressor_records
   logic [31:0] drop_packets, drop_symbols, gap_packets, gap_symbols, v_drop_packets, v_drop_symbols;
   logic [15:0] packets_total, symbols_total, packets_early, symbols_early;
 
+  // Add the six counts as a tree, since a chain of 16-bit adders in front of the 32-bit one is too slow
+  function automatic logic [15:0] sum_six(input logic [5:0] taken, input logic [5:0][15:0] counts);
+    logic [5:0][15:0] s_kept;
+    for (int r = 0; r < 6; r++) s_kept[r] = taken[r] ? counts[r] : 16'd0;
+    return ((s_kept[0] + s_kept[1]) + (s_kept[2] + s_kept[3])) + (s_kept[4] + s_kept[5]);
+  endfunction
+
   always_comb begin : tally
-    packets_total = 16'd0;
-    symbols_total = 16'd0;
-    packets_early = 16'd0;
-    symbols_early = 16'd0;
-    for (int r = 0; r < 6; r++) begin
-      if (place_dropped[r]) begin
-        packets_total = packets_total + place_drop_packets[r];
-        symbols_total = symbols_total + place_drop_symbols[r];
-      end
-      if (place_dropped_early[r]) begin
-        packets_early = packets_early + place_drop_packets[r];
-        symbols_early = symbols_early + place_drop_symbols[r];
-      end
-    end
+    packets_total = sum_six(place_dropped, place_drop_packets);
+    symbols_total = sum_six(place_dropped, place_drop_symbols);
+    packets_early = sum_six(place_dropped_early, place_drop_packets);
+    symbols_early = sum_six(place_dropped_early, place_drop_symbols);
     gap_packets = drop_packets + 32'(packets_early);
     gap_symbols = drop_symbols + 32'(symbols_early);
     if (place_gap_all) begin
@@ -578,6 +596,10 @@ module compressor_records
     end
   end
 
+  // Stamp the gap record with its first dropped record, chosen here for the same reason as the drop stamp
+  logic [47:0] gap_stamp;
+  assign gap_stamp = place_gap_taken ? header_stamp(place_header[place_gap_start]) : place_gap_held;
+
   always_comb begin : placement
     logic [95:0]      s_slot;
     logic [4:0][31:0] s_packed;
@@ -594,7 +616,7 @@ module compressor_records
         if (place_valid && place_header_valid[r] && place_header_slot[r] + queue_tail[1:0] == 2'(j))
           s_slot = s_slot | place_header[r];
       if (place_valid && place_gap_valid && place_gap_slot + queue_tail[1:0] == 2'(j))
-        s_slot = s_slot | make_header(REC_GAP, 11'd5, 16'd0, 16'd0, place_gap_stamp);
+        s_slot = s_slot | make_header(REC_GAP, 11'd5, 16'd0, 16'd0, gap_stamp);
       if (place_valid && place_link_valid && place_link_slot + queue_tail[1:0] == 2'(j))
         s_slot = s_slot | place_link_header;
       append_header[j] = s_slot;
@@ -634,7 +656,7 @@ module compressor_records
     if (s_base < watermark) s_base = watermark;
     if (v_queue_left != 4'd0)        v_watermark = header_stamp(queue[queue_read + 3'(commit_count)]);
     else if (append_count != 3'd0)   v_watermark = header_stamp(append_header[queue_tail[1:0]]);
-    else if (place_drop_pending)     v_watermark = place_drop_stamp;
+    else if (place_drop_pending)     v_watermark = drop_stamp_now;
     else if (place_hold)             v_watermark = place_hold_stamp;
     else                             v_watermark = s_base;
 
@@ -662,7 +684,7 @@ module compressor_records
     if (!v_error_valid && place_drop_error) begin
       v_error_valid = 1'b1;
       v_error_code  = ERROR_DROP;
-      v_error_stamp = place_drop_stamp;
+      v_error_stamp = drop_stamp_now;
     end
     if (!v_error_valid && place_link_error) begin
       v_error_valid = 1'b1;

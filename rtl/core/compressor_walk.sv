@@ -67,7 +67,7 @@ module compressor_walk
 
   // Pattern compares and run limit, from registers only
   logic [14:0]       pattern_equal;
-  logic [4:0]        limit_hit;
+  logic [4:0]        limit_hit, limit_next;
   logic [14:0]       stored_equal;
   logic [24:0]       block_equal;
   logic [2:0][2:0]   source_taken;
@@ -92,7 +92,6 @@ module compressor_walk
         for (int j = 0; j < 5; j++)
           if (source_taken[e] == 3'(j)) pattern_equal[3 * k + e] = block_equal[5 * k + j];
       end
-      limit_hit[k] = run_symbols + 16'(k + 1) >= 16'(RUN_LIMIT);
     end
   end
 
@@ -167,6 +166,93 @@ module compressor_walk
     return 1'b0;
   endfunction
 
+  // Run kind bits, one-hot
+  localparam logic [1:0] IDLE_RUN = 2'd0;
+  localparam logic [1:0] TLP_RUN  = 2'd1;
+  localparam logic [1:0] DLLP_RUN = 2'd2;
+  localparam logic [1:0] SET_RUN  = 2'd3;
+
+  function automatic logic [3:0] run_bit(input logic [2:0] kind);
+    case (kind)
+      ST_IDLE: return 4'b0001;
+      ST_TLP:  return 4'b0010;
+      ST_DLLP: return 4'b0100;
+      ST_OS:   return 4'b1000;
+      default: return 4'b0000;
+    endcase
+  endfunction
+
+  function automatic logic holds(input logic [3:0] run, input logic [1:0] which);
+    return run[which];
+  endfunction
+
+  logic [4:0]      idle_kind, idle_first, tlp_first, dllp_last, set_last, skp_first, tlp_end_here;
+  logic [4:0]      deciding, limit_close;
+  logic [4:0][3:0] decided, keep;
+  logic [4:0][2:0] new_type;
+
+  // Take the facts of each symbol time
+  always_comb begin
+    for (int k = 0; k < 5; k++) begin
+      idle_kind[k]    = in_kind[k] == ST_IDLE || in_kind[k] == ST_JUNK;
+      idle_first[k]   = in_first[k] && idle_kind[k];
+      tlp_first[k]    = in_first[k] && in_kind[k] == ST_TLP;
+      dllp_last[k]    = in_last[k] && in_kind[k] == ST_DLLP;
+      set_last[k]     = in_last[k] && in_kind[k] == ST_OS;
+      skp_first[k]    = in_first[k] && in_kind[k] == ST_SKP;
+      tlp_end_here[k] = in_tlp_end && in_tlp_end_index == 3'(k);
+      new_type[k]     = idle_kind[k] ? ST_IDLE : in_kind[k];
+
+      // Find the run kind after this symbol time, either set here or kept from before
+      deciding[k] = idle_first[k] || tlp_first[k] || dllp_last[k] || set_last[k];
+      decided[k]  = 4'b0000;
+      if (idle_first[k])                     decided[k] = 4'b0001;
+      if (tlp_first[k] && !tlp_end_here[k])  decided[k] = 4'b0010;
+      if (dllp_last[k] && in_dllp_crc_ok[k]) decided[k] = 4'b0100;
+      if (set_last[k])                       decided[k] = 4'b1000;
+      keep[k] = 4'b1111;
+      if (in_first[k] || tlp_end_here[k])    keep[k] = 4'b1101;
+      if (skp_first[k])                      keep[k] = 4'b0001;
+    end
+  end
+
+  // Follow the carried run alone. It lives on while no symbol time of the block closes it.
+  logic [3:0] carried_bit;
+  logic [5:0] alive;
+  logic [4:0] carried_goes_on;
+
+  always_comb begin
+    logic live;
+    carried_bit = run_bit(run_type);
+    live        = run_open;
+    for (int k = 0; k < 5; k++) begin
+      alive[k] = live;
+      carried_goes_on[k] = |(keep[k] & carried_bit);
+      if (idle_first[k]) carried_goes_on[k] = run_type == ST_IDLE;
+      if (tlp_first[k])  carried_goes_on[k] = 1'b0;
+      if (dllp_last[k])  carried_goes_on[k] = run_type == ST_DLLP && in_dllp_crc_ok[k] && carried_extend[k];
+      if (set_last[k])   carried_goes_on[k] = run_type == ST_OS && set_equal[k] && (!set_long[k] || in_ts_same);
+      limit_close[k] = live && carried_goes_on[k] && in_last[k] && run_type != ST_TLP && limit_hit[k];
+      live = live && carried_goes_on[k] && !limit_close[k];
+    end
+    alive[5] = live;
+  end
+
+  // Open run kind ahead of each symbol time, one-hot and zero when closed
+  logic [5:0][3:0] state;
+
+  always_comb begin
+    logic [3:0] run;
+    run = run_open ? carried_bit : 4'b0000;
+    for (int k = 0; k < 5; k++) begin
+      state[k] = run;
+      if (limit_close[k])    run = 4'b0000;
+      else if (deciding[k])  run = decided[k];
+      else                   run = run & keep[k];
+    end
+    state[5] = run;
+  end
+
   // Working state
   logic              v_open, v_carried, v_fixed;
   logic [2:0]        v_type, v_record;
@@ -183,15 +269,16 @@ module compressor_walk
   logic [15:0]       v_symbols;
 
   // Scratch
-  logic        s_idle, s_before, s_after, s_ext, s_new, s_ts, s_run_extend, s_run_entry, s_partial, s_set_match;
-  logic [2:0]  s_kind, s_new_type;
-  logic [5:0]  s_end, s_position;
+  logic        s_before, s_after, s_ext, s_run_extend, s_run_entry, s_set_match, s_partial;
+  logic [3:0]  s_mid;
+  logic [5:0]  s_end;
 
+  // Place closes and starts from the run kind ahead of each symbol time. Only a DLLP or set extension
+  // looks at the record that is open, so the record start is the one short chain left here.
   always_comb begin : decide
-    v_open    = run_open;
-    v_carried = run_open;
     v_type    = run_type;
     v_record  = run_open ? CARRIED : NONE;
+    v_carried = run_open;
     v_active  = element_active;
     v_skp     = element_skp;
     v_joined  = element_joined;
@@ -201,112 +288,85 @@ module compressor_walk
     v_junk = '0; v_skp_joined = '0; v_start_type = '0; v_start_stamp = '0; v_owner = {5{NONE}};
     v_start_position = '0;
 
-    s_idle = 1'b0; s_before = 1'b0; s_after = 1'b0; s_ext = 1'b0; s_new = 1'b0; s_ts = 1'b0;
-    s_run_extend = 1'b0; s_run_entry = 1'b0; s_partial = 1'b0; s_set_match = 1'b0;
-    s_kind = 3'd0; s_new_type = 3'd0; s_end = 6'd0; s_position = 6'd0;
+    s_before = 1'b0; s_after = 1'b0; s_ext = 1'b0; s_run_extend = 1'b0; s_run_entry = 1'b0;
+    s_set_match = 1'b0; s_partial = 1'b0; s_mid = 4'b0000; s_end = 6'd0;
 
     if (in_valid) begin
       for (int k = 0; k < 5; k++) begin
-        s_kind = in_kind[k];
-        s_idle = s_kind == ST_IDLE || s_kind == ST_JUNK;
-
-        // Take the DLLP run's extension from its own track
+        // Take the DLLP run's extension from its own track or from the run started in the block
         s_run_extend = carried_extend[k];
-        s_run_entry = carried_append[k];
+        s_run_entry  = carried_append[k];
         for (int o = 0; o < 5; o++)
-          if (!v_carried && v_record == 3'(o)) begin
+          if (!alive[k] && v_record == 3'(o)) begin
             s_run_extend = started_extend(in_word_equal, o, k);
-            s_run_entry = started_append(in_word_equal, o, k);
+            s_run_entry  = started_append(in_word_equal, o, k);
           end
+        // Sets of one block can only meet at symbol times 0 and 4
+        s_set_match = alive[k] ? set_equal[k] : (k == 4 && v_record == 3'd0 && set_pair_equal[pair_index(4, 0)]);
+
+        s_ext = 1'b0;
+        if (dllp_last[k]) s_ext = holds(state[k], DLLP_RUN) && in_dllp_crc_ok[k] && s_run_extend;
+        if (set_last[k])  s_ext = holds(state[k], SET_RUN) && s_set_match && (!set_long[k] || in_ts_same);
 
         // Open an element that spans symbol times
-        if (in_first[k] && (s_kind == ST_DLLP || s_kind == ST_OS || s_kind == ST_SKP)) begin
+        if (in_first[k] && (in_kind[k] == ST_DLLP || in_kind[k] == ST_OS || in_kind[k] == ST_SKP)) begin
           v_active = 1'b1;
-          v_skp    = s_kind == ST_SKP;
-          v_joined = s_kind == ST_SKP && v_open && v_type == ST_IDLE;
+          v_skp    = in_kind[k] == ST_SKP;
+          v_joined = in_kind[k] == ST_SKP && holds(state[k], IDLE_RUN);
         end
 
         // Close the open record ahead of this symbol time or ahead of the element ending here
-        s_before = 1'b0;
-        s_ext    = 1'b0;
-        s_ts     = 1'b0;
+        s_before = in_first[k] && |state[k]
+                   && (holds(state[k], TLP_RUN) || in_kind[k] == ST_TLP
+                       || ((idle_kind[k] || in_kind[k] == ST_SKP) && !holds(state[k], IDLE_RUN)));
         s_end    = 6'(k);
-        if (in_first[k] && v_open) begin
-          if (v_type == ST_TLP || s_kind == ST_TLP) s_before = 1'b1;
-          else if (s_idle || s_kind == ST_SKP)      s_before = v_type != ST_IDLE;
-        end
-        // A DLLP with a CRC error never extends, so an open DLLP run never has one
-        if (in_last[k] && s_kind == ST_DLLP) begin
-          if (v_open && v_type == ST_DLLP && in_dllp_crc_ok[k])
-            s_ext = s_run_extend;
-          s_before = v_open && !s_ext;
-          s_end    = 6'(k + 1) - 6'(in_length[k]);
-        end
-        if (in_last[k] && s_kind == ST_OS) begin
-          s_ts  = set_long[k];
-          // Sets of one block can only meet at symbol times 0 and 4
-          s_set_match = v_carried ? set_equal[k] : (k == 4 && v_record == 3'd0 && set_pair_equal[pair_index(4, 0)]);
-          s_ext = v_open && v_type == ST_OS && s_set_match && (!s_ts || in_ts_same);
-          s_before = v_open && !s_ext;
+        if (dllp_last[k] || set_last[k]) begin
+          s_before = |state[k] && !s_ext;
           s_end    = 6'(k + 1) - 6'(in_length[k]);
         end
         if (s_before) begin
           v_close[k]        = 1'b1;
           v_close_record[k] = v_record;
           v_close_end[k]    = s_end;
-          v_open            = 1'b0;
         end
 
         // Start a record
-        s_new      = 1'b0;
-        s_new_type = s_kind;
-        s_position = 6'(k);
-        if (in_first[k] && s_idle && !(v_open && v_type == ST_IDLE)) begin
-          s_new      = 1'b1;
-          s_new_type = ST_IDLE;
-        end
-        if (in_first[k] && s_kind == ST_TLP) s_new = 1'b1;
-        if (in_last[k] && (s_kind == ST_DLLP || s_kind == ST_OS) && !s_ext) begin
-          s_new      = 1'b1;
-          s_position = 6'(k + 1) - 6'(in_length[k]);
-        end
-        if (s_new) begin
+        s_mid = s_before ? 4'b0000 : state[k];
+        if (tlp_first[k] || (idle_first[k] && !holds(state[k], IDLE_RUN)) || ((dllp_last[k] || set_last[k]) && !s_ext)) begin
           v_start[k]          = 1'b1;
-          v_start_type[k]     = s_new_type;
-          v_start_position[k] = s_position;
-          v_start_ts[k]       = s_ts;
-          if (s_kind == ST_DLLP || s_kind == ST_OS) begin
+          v_start_type[k]     = new_type[k];
+          v_start_position[k] = (dllp_last[k] || set_last[k]) ? 6'(k + 1) - 6'(in_length[k]) : 6'(k);
+          v_start_ts[k]       = set_last[k] && set_long[k];
+          if (in_kind[k] == ST_DLLP || in_kind[k] == ST_OS) begin
             v_start_stamp[k]  = in_origin[k];
             v_start_window[k] = in_origin_window[k];
           end else begin
             v_start_stamp[k]  = 3'(k);
             v_start_window[k] = in_window[k];
           end
-          v_open    = 1'b1;
           v_carried = 1'b0;
-          v_type    = s_new_type;
+          v_type    = new_type[k];
           v_record  = 3'(k);
-          if (s_kind == ST_DLLP) v_append[k] = 1'b1;
+          s_mid     = run_bit(new_type[k]);
+          if (in_kind[k] == ST_DLLP) v_append[k] = 1'b1;
         end
-        v_owner[k] = v_open ? v_record : NONE;
+        v_owner[k] = |s_mid ? v_record : NONE;
 
         // Extend a DLLP run, adding a pattern entry until the first repeat
-        if (s_ext && s_kind == ST_DLLP) begin
+        if (s_ext && dllp_last[k]) begin
           v_extend[k] = 1'b1;
           v_append[k] = s_run_entry;
         end
-        if (s_ext && s_kind == ST_OS) v_extend[k] = 1'b1;
+        if (s_ext && set_last[k]) v_extend[k] = 1'b1;
 
         // Mark junk and joined SKP sets of an idle run
-        if (s_kind == ST_JUNK && v_open && v_type == ST_IDLE) v_junk[k] = 1'b1;
-        if (in_last[k] && s_kind == ST_SKP && v_joined && v_open && v_type == ST_IDLE) v_skp_joined[k] = 1'b1;
-        if (in_last[k] && (s_kind == ST_DLLP || s_kind == ST_OS || s_kind == ST_SKP)) v_active = 1'b0;
+        if (in_kind[k] == ST_JUNK && holds(s_mid, IDLE_RUN)) v_junk[k] = 1'b1;
+        if (in_last[k] && in_kind[k] == ST_SKP && v_joined && holds(s_mid, IDLE_RUN)) v_skp_joined[k] = 1'b1;
+        if (in_last[k] && (in_kind[k] == ST_DLLP || in_kind[k] == ST_OS || in_kind[k] == ST_SKP)) v_active = 1'b0;
 
         // Close after this symbol time: a DLLP with a CRC error, the run limit or END
-        s_after = 1'b0;
-        if (in_last[k] && s_kind == ST_DLLP && !in_dllp_crc_ok[k]) s_after = 1'b1;
-        if (in_last[k] && v_open && v_type != ST_TLP && v_carried && limit_hit[k]) s_after = 1'b1;
-        if (in_tlp_end && in_tlp_end_index == 3'(k) && v_open && v_type == ST_TLP) begin
+        s_after = (dllp_last[k] && !in_dllp_crc_ok[k]) || limit_close[k];
+        if (tlp_end_here[k] && holds(s_mid, TLP_RUN)) begin
           s_after = 1'b1;
           v_close_ended[k + 1] = 1'b1;
         end
@@ -314,39 +374,44 @@ module compressor_walk
           v_close[k + 1]        = 1'b1;
           v_close_record[k + 1] = v_record;
           v_close_end[k + 1]    = 6'(k + 1);
-          v_open                = 1'b0;
         end
       end
-    end else if (in_flush) begin
-      // A partial DLLP or ordered set becomes junk symbol times of an idle run
-      s_partial = v_active && !v_skp;
-      if (v_open && v_type == ST_IDLE) begin
-        v_junk[0]       = s_partial;
-        v_skp_joined[0] = v_active && v_skp && v_joined;
-        v_close[1]        = 1'b1;
-        v_close_record[1] = CARRIED;
-      end else begin
-        if (v_open) begin
-          v_close[0]        = 1'b1;
-          v_close_record[0] = CARRIED;
-          v_close_end[0]    = s_partial ? 6'd0 - 6'(in_carried_length) : 6'd0;
-          v_close_ended[0]  = v_type == ST_TLP && in_tlp_end;
+      v_open = |state[5];
+    end else begin
+      v_open = run_open;
+      if (in_flush) begin
+        // A partial DLLP or ordered set becomes junk symbol times of an idle run
+        s_partial = v_active && !v_skp;
+        if (run_open && run_type == ST_IDLE) begin
+          v_junk[0]         = s_partial;
+          v_skp_joined[0]   = v_active && v_skp && v_joined;
+          v_close[1]        = 1'b1;
+          v_close_record[1] = CARRIED;
+        end else begin
+          if (run_open) begin
+            v_close[0]        = 1'b1;
+            v_close_record[0] = CARRIED;
+            v_close_end[0]    = s_partial ? 6'd0 - 6'(in_carried_length) : 6'd0;
+            v_close_ended[0]  = run_type == ST_TLP && in_tlp_end;
+          end
+          if (s_partial) begin
+            v_start[0]          = 1'b1;
+            v_start_type[0]     = ST_IDLE;
+            v_start_position[0] = 6'd0 - 6'(in_carried_length);
+            v_start_stamp[0]    = CARRIED;
+            v_start_window[0]   = in_carried_window;
+            v_junk[0]           = 1'b1;
+            v_close[1]          = 1'b1;
+            v_close_record[1]   = 3'd0;
+          end
         end
-        if (s_partial) begin
-          v_start[0]          = 1'b1;
-          v_start_type[0]     = ST_IDLE;
-          v_start_position[0] = 6'd0 - 6'(in_carried_length);
-          v_start_stamp[0]    = CARRIED;
-          v_start_window[0]   = in_carried_window;
-          v_junk[0]           = 1'b1;
-          v_close[1]          = 1'b1;
-          v_close_record[1]   = 3'd0;
-        end
+        v_open   = 1'b0;
+        v_active = 1'b0;
       end
-      v_open   = 1'b0;
-      v_active = 1'b0;
     end
+  end
 
+  always_comb begin : end_of_block
     // Take the pattern of the DLLP run left open
     v_fixed   = run_fixed;
     v_entries = run_entries;
@@ -386,6 +451,14 @@ module compressor_walk
         end
     end
 
+    // Compare the next block's run lengths with the limit now, for each count the run can carry. A run
+    // started in this block is far below the limit at the end of the next one.
+    for (int k = 0; k < 5; k++) begin
+      limit_next[k] = run_symbols + 16'(k + 1) >= 16'(RUN_LIMIT);
+      if (in_valid && v_carried)            limit_next[k] = run_symbols + 16'(k + 6) >= 16'(RUN_LIMIT);
+      else if (in_valid && v_record < 3'd5) limit_next[k] = 1'b0;
+    end
+
     // Count the open run's symbol times to the end of the block
     v_symbols = run_symbols;
     if (in_valid) begin
@@ -405,6 +478,7 @@ module compressor_walk
       run_phase      <= 2'd0;
       run_os_kind    <= 4'd0;
       run_symbols    <= 16'd0;
+      limit_hit      <= 5'd0;
       element_active <= 1'b0;
       element_skp    <= 1'b0;
       element_joined <= 1'b0;
@@ -422,6 +496,7 @@ module compressor_walk
           run_long    <= set_long[j];
         end
       run_symbols    <= v_symbols;
+      limit_hit      <= limit_next;
       element_active <= v_active;
       element_skp    <= v_skp;
       element_joined <= v_joined;

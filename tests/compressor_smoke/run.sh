@@ -31,7 +31,7 @@ rtl="$rtl $root/rtl/core/compressor_fields.sv $root/rtl/core/compressor_records.
 if [ "${1:-}" = "--planted" ]; then
   echo "planting a fault: body words kept up to the limit plus one"
   mkdir -p "$out/planted"
-  sed 's/\&\& 12.(s_before) < rec_limit\[r\])/\&\& 12'"'"'(s_before) <= rec_limit[r])/' \
+  sed 's/= 12.(s_index) < /= 12'"'"'(s_index) <= /' \
     "$root/rtl/core/compressor_fields.sv" > "$out/planted/compressor_fields.sv"
   if cmp -s "$root/rtl/core/compressor_fields.sv" "$out/planted/compressor_fields.sv"; then
     echo "FAIL: the fault could not be planted"

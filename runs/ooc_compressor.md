@@ -136,3 +136,109 @@ symbol order, 16-symbol unknown sets, the cut bit, TLPs dropped at light load) c
 
 Hold timing and seeds other than the default were not examined. The smoke testbench runs in Verilator only,
 and no netlist simulation was made.
+
+## Third attempt
+
+The third attempt keeps the five stages and their ports and changes how the walk decides, then works
+down the worst path through the fields and records stages. Every step was timed out of context with
+`tests/compressor_smoke/ooc.sh` (`--placer static`, default seed). The compressor now closes at
+50.00 MHz with 19,554 logic cells and 6,668 flip-flops, against 38.29 MHz and 18,168 logic cells for
+version 8. Neither budget is met.
+
+| Step | Change | TRELLIS_COMB | Frequency | Worst path after the step |
+|---|---|---|---|---|
+| 8i | version 8, timed again on the same flow | 18,168 | 38.29 MHz | walk, run decisions |
+| 9a | walk decided from the last deciding event | 18,614 | 42.82 MHz | admission room, from `field_carried_open` to `place_header_slot` and `data_count` |
+| 9b | words and starts ahead of each start summed in the fields stage | 18,868 | 42.89 MHz | fields: record end, Fmt bit, limit compare, kept words, the new serial sums |
+| 9c | kept body words from compares made a cycle early, sums as one count over the union of ranges | 18,868 | 45.01 MHz | records: `place_words`, data margin, room, admission, slots, `v_words` |
+| 9d | all room checks as thresholds on the placement stage's words and records | 19,085 | 35.72 MHz | header threshold, admission, 48-bit gap stamp choice (reverted) |
+| 9e | drop and gap stamps chosen a cycle later from the placement stage's headers | 18,799 | 47.96 MHz | placement: dropped counts added in series into the gap words |
+| 9g | dropped counts added as a tree | 18,655 | 46.24 MHz | records admission loop through `v_words` |
+| 9h | link record stamp from three compares side by side | 18,936 | 45.64 MHz | records admission loop through `v_words` |
+| 9i | data room check only as a threshold, both outcomes of the carried record | 19,312 | 49.92 MHz | walk: carried DLLP pattern track, DLLP starts, `run_symbols` |
+| 9j | run symbol count from start positions taken ahead of the starts | 19,561 | 48.91 MHz | walk: `run_symbols`, limit compare, run kinds (reverted) |
+| 9k | run limit compares registered a cycle early for each count the run can carry | 19,554 | 50.00 MHz | records admission loop, from `place_appends` to `v_words` |
+
+Step 9c was first timed with a fault in the kept-word compare (45.75 MHz, 18,993 cells) and timed again
+after the fix. Step 9f was 9i's room check on top of 9e alone (44.07 MHz, 19,345 cells), where the link
+stamp path of 9h was worst. The spread of about 2 MHz between steps that change only a side path is
+placement noise, and the figures of 9e to 9h should be read with it in mind.
+
+Lines from the 9k reports:
+
+```
+Info: 	          TRELLIS_FF:    6668/  83640     7%
+ERROR: Max frequency for clock 'clk': 50.00 MHz (FAIL at 83.00 MHz)
+logic cells (TRELLIS_COMB): 19554
+worst path: 6.55 ns logic, 13.45 ns routing
+```
+
+### Walk
+
+The walk no longer carries the open record through the five symbol times. Each symbol time either
+decides the run kind after it (idle or junk first symbol time, TLP start, DLLP end, set end) or keeps
+some of the kinds open before it (a SKP set keeps only an idle run, a first symbol time or a TLP end
+closes a TLP). The run kind ahead of each symbol time is then one mux chain per kind bit over facts
+known from the input registers. The carried run is followed alone. It lives on while each symbol time
+lets its kind pass, and the run limit closes only this run, so the limit is a short AND chain. The
+record start is left as the only chain that looks at which record is open, because a DLLP or set
+extension depends on it, and it only reaches back to starts two and four symbol times earlier. The
+end-of-block state, pattern track and symbol count are unchanged. Step 9k registers the run limit
+compares a cycle early, one for a carried run and one for a run that is not open.
+
+### Fields and records
+
+The room check of each start needs the words and records started ahead of it in the block. Version 8
+added them in series in the records stage. They are now one count over the union of the earlier
+records' symbol time ranges in the fields stage, which is exact because the ranges of records started
+in one block never overlap. Kept TLP body words compared the word count with a 12-bit limit chosen
+by the record's Fmt bit and end. The counts inside a block are at most three, so their compares with
+the 3- and 4-word limits are registered a cycle early, and the Fmt bit is taken from the first body
+word after the STP symbol time, which a body word owned by that TLP always follows. A body word in
+the STP symbol time itself counts 2,047 words ahead, as the 11-bit difference wraps there, and has its
+own registered compare.
+
+In the records stage, the data room check compares `place_words` with a threshold built from the
+other registers, for the carried record admitted and not admitted, and the choice is made last. The
+stamp of a first dropped record and of the gap record is chosen in the next cycle from the placement
+stage's copy of the headers, which takes two 48-bit six-way choices off the end of the admission. The
+dropped counts are added as a tree, and the link record stamp takes the latest of three stamps from
+compares made side by side. Step 9d, which made the header and queue checks thresholds as well, put
+two 10-bit compares in series on `place_appends` and was reverted to the margins of version 8.
+
+### What limits timing now
+
+The worst path (20.00 ns, routing 67%) is the admission loop of the records stage. It starts at
+`place_appends`, goes through the header and queue margins and the room checks, the in-order admission
+and the kept-word count, and passes `v_words`, the words that the placement stage takes next. The loop is a real one-cycle dependency, since a block's admission counts the records and
+words of the block before it as written. Close behind it, at 20.03 ns in 9i, is the walk path from
+`in_last` through the carried DLLP run's pattern track (`track_source`, `v_source`) and the DLLP starts
+to `run_symbols`. The next steps are to make the header and queue checks thresholds without putting two
+compares in series, to register the pattern track's per-DLLP results a cycle early, and to cut the
+admission loop only where the record stream allows it.
+
+Logic was not reduced. The six record headers remain. The parser allows at least four starts in one
+block (a DLLP end, idle, a second DLLP end, idle), so at most one header slot could go, and only after
+the records are numbered by start order instead of by symbol time through the fields and records
+stages.
+
+### Tests
+
+`tests/compressor_smoke/run.sh` passes after every step (52 passed, 0 failed), and on the final tree. The planted fault of
+`run.sh --planted` had to move, because the 12-bit compare it edited is gone. It now keeps a carried
+TLP's body words up to its limit plus one, and the run fails as it must (51 passed, 2 failed). Icarus
+prints 64 "sorry" messages on constant selects (version 8: 63).
+
+Two random comparisons were run with Verilator against the version 8 files taken from the committed
+tree, and are not kept in the repository. The walk alone was compared over 4,000,000 blocks of
+unconstrained kinds, flags, lengths and DLLP word compares, with long idle and SKP stretches to reach
+the run limit: no mismatch (1,000,000 blocks again after step 9k). Three faults planted in the new walk (the run limit, the set match and a
+DLLP extension) each gave mismatches. The whole compressor was compared over 2,000,000 cycles of random
+parser outputs, FIFO free space, window ends, truncation lengths and link events, which wrote 387,052
+headers and 35,832 gap records: no mismatch in any output. This comparison found the wrapped word
+count of a body word in the STP symbol time in the first version of step 9c.
+
+### Not checked
+
+Hold timing, seeds other than the default and the top-level testbench were not run for the third
+attempt. No netlist simulation was made.
