@@ -31,7 +31,6 @@ struct GeneratedDirection {
   uint64_t tlps = 0, dllps = 0, ordered_sets = 0, skp_sets = 0, idle_symbol_times = 0, errors = 0;
 };
 
-constexpr uint32_t TRAINING_SYMBOL_TIMES = 68;
 constexpr uint32_t LINK_DOWN_CAUSE = 0x02;
 
 const std::vector<std::string>& mix_names();

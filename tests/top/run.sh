@@ -248,8 +248,7 @@ self_test() {
 }
 echo "run.sh: checker self-test"
 self_test
-status=$?
-record "checks pass good inputs and reject a changed stamp and a changed symbol" $status
+record "checks pass good inputs and reject a changed stamp and a changed symbol" $?
 
 echo "$PASSED passed, $FAILED failed"
 [ "$UNEXPECTED" -eq 0 ]
