@@ -24,7 +24,8 @@ void scramble_lane(std::vector<uint16_t>& lane) {
 
     if (symbol == SYM_COM) {
       lfsr.reset();
-      training_left = (i + 1 < lane.size() && !is_k(lane[i + 1])) ? 15 : 0;
+      const bool training = i + 1 < lane.size() && (!is_k(lane[i + 1]) || lane[i + 1] == SYM_PAD);
+      training_left = training ? 15 : 0;
       continue;
     }
 

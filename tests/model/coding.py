@@ -59,7 +59,7 @@ class Descrambler:
             return symbol
         if self.after_com:
             self.after_com = False
-            if not is_k(symbol):
+            if not is_k(symbol) or symbol == PAD:
                 self.unscrambled = 15
 
         # Count training set symbols without descrambling them
