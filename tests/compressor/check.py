@@ -4,6 +4,10 @@ import argparse
 import json
 import re
 import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "top"))
+import top_check  # noqa: E402
 
 TLP, DLLP, OS, IDLE, GAP, DOWN, UP, START, END = 1, 2, 3, 4, 8, 9, 10, 12, 13
 LINK_TYPES = (DOWN, UP)
@@ -251,7 +255,40 @@ def check_tlps(case, seen):
     return problems
 
 
-def check_statistics(case, stats, seen, model, log_lines):
+# The logged error of another code in the block where the first gap's first record closes, if any
+def same_block_error(blocks_path, seen, model, logged, gap):
+    entries = top_check.read_blocks(blocks_path)
+    sequence, scanned = top_check.scan_elements(entries)
+    written = [record.words for record in seen]
+    ours = [record.words for record in model]
+    pairs = top_check.first_dropped_records(written, ours)
+    if not pairs:
+        return False, "no dropped record found in the model"
+    block = top_check.drop_block(entries, sequence, scanned, pairs[0])
+    if block is None:
+        return False, "the block of the first drop not placed"
+
+    # Errors of the elements and link-down records, each in the block that closes it
+    closing = {(item[0], item[1]): item[4] for item in scanned if item[0] in ("tlp", "dllp")}
+    events = []
+    for record in model:
+        if record.type == TLP:
+            code = 4 if record.info & 0x1000 else 3 if record.info & 0x2000 else 1 if record.info & 0x8000 else 0
+            if code:
+                events.append((closing.get(("tlp", record.stamp)), record.stamp, code))
+        elif record.type == DLLP and record.info & 0x8000:
+            events.append((closing.get(("dllp", record.stamp)), record.stamp, 2))
+    events += [(item[4], item[1], 3) for item in scanned if item[0] == "junk"]
+    events += [(top_check.down_block(entries, record.stamp), record.stamp, 5) for record in seen
+               if record.type == DOWN]
+    excuses = [(code, stamp) for place, stamp, code in events
+               if place == block and stamp <= gap.stamp and (code, stamp) in logged]
+    if excuses:
+        return True, ""
+    return False, f"no error of another code logged in its block {block} at or below its stamp"
+
+
+def check_statistics(case, stats, seen, model, log_lines, blocks_path):
     problems = []
     gaps = [record for record in seen if record.type == GAP]
     downs = [record for record in seen if record.type == DOWN]
@@ -282,15 +319,16 @@ def check_statistics(case, stats, seen, model, log_lines):
         for index, value in expected.items():
             if stats.get(f"counter_{index}") != value:
                 problems.append(f"{names[index]} counted {stats.get(f'counter_{index}')}, expected {value}")
-    # One error event a cycle leaves the order between codes open, so the first-drop entry is
-    # checked only where no other code was logged at or before the first gap's stamp
+    # A missing first-drop entry is excused only by the entry of its own block, an error of another code
+    # stamped at or below the gap
     logged = [(int(code), int(stamp, 16)) for code, stamp in
               (line.split()[3:6:2] for line in log_lines if line.startswith("error log: code"))]
     first_drop = [stamp for code, stamp in logged if code == 6]
-    crowded = gaps and any(code != 6 and stamp <= gaps[0].stamp for code, stamp in logged)
-    if gaps and not crowded and (not first_drop or first_drop[0] != gaps[0].stamp):
-        problems.append(f"first-drop log entries {[f'{stamp:012x}' for stamp in first_drop]}, "
-                        f"first gap at {gaps[0].stamp:012x}")
+    if gaps and (not first_drop or first_drop[0] != gaps[0].stamp):
+        excuse, where = same_block_error(blocks_path, seen, model, logged, gaps[0])
+        if not excuse:
+            problems.append(f"first-drop log entries {[f'{stamp:012x}' for stamp in first_drop]}, "
+                            f"first gap at {gaps[0].stamp:012x}, {where}")
     if not gaps and first_drop:
         problems.append("first-drop log entry without a gap")
     return problems
@@ -302,6 +340,7 @@ def main():
     parser.add_argument("--compare", default=None, help="model, gaps or none")
     parser.add_argument("--events", type=int, default=None, help="link events in the stimulus")
     parser.add_argument("--direction", type=int, default=0, help="direction of the compressor, 0 for A")
+    parser.add_argument("--blocks", required=True, help="block file fed to the parser")
     parser.add_argument("name")
     parser.add_argument("rtl_records")
     parser.add_argument("model_records")
@@ -352,7 +391,7 @@ def main():
     if case.get("tlps"):
         results.append(("TLP bodies and truncation", check_tlps(case, seen)))
     if stats:
-        results.append(("statistics outputs", check_statistics(case, stats, seen, model, log_lines)))
+        results.append(("statistics outputs", check_statistics(case, stats, seen, model, log_lines, args.blocks)))
         results.append(("idle after the last block", [] if stats.get("idle") == 1 else ["idle output low"]))
         results.append(("no body word without its entry", [] if stats.get("body_words_left") == 0
                         else [f"{stats.get('body_words_left')} body words written after the last TLP entry"]))

@@ -204,7 +204,7 @@ run_one() {
         return
     fi
     python3 "$HERE/check.py" ${case_json:+--case "$case_json"} ${compare:+--compare "$compare"} --events "$events" \
-        --direction "$direction" \
+        --direction "$direction" --blocks "$blocks" \
         "$simulator $name" "$prefix.records" "$prefix.model" "$prefix.log" > "$prefix.check" 2>&1
     status=$?
     sed 's/^/  /' "$prefix.check" | grep -E '^  (FAIL|    )' | head -40
@@ -255,7 +255,7 @@ words = lines[index].split()
 words[4] = f'{int(words[4], 16) ^ 1:08x}'
 lines[index] = ' '.join(words)
 open(sys.argv[2], 'w').write('\\n'.join(lines) + '\\n')" "$prefix.model" "$planted_dir/corrupt.model"
-        python3 "$HERE/check.py" --case "$OUT/cases/tlp_formats.json" planted "$prefix.records" \
+        python3 "$HERE/check.py" --case "$OUT/cases/tlp_formats.json" --blocks "$OUT/cases/tlp_formats.blocks" planted "$prefix.records" \
             "$planted_dir/corrupt.model" "$prefix.log" > "$planted_dir/corrupt.check" 2>&1
         if cmp -s "$prefix.model" "$planted_dir/corrupt.model"; then
             fail planted_model "the model file could not be corrupted"
@@ -271,7 +271,7 @@ case = json.load(open(sys.argv[1]))
 first = next(item for item in case['expects'] if 'info' in item)
 first['info'] ^= 1
 json.dump(case, open(sys.argv[2], 'w'))" "$OUT/cases/tlp_formats.json" "$planted_dir/wrong.json"
-        python3 "$HERE/check.py" --case "$planted_dir/wrong.json" planted "$prefix.records" \
+        python3 "$HERE/check.py" --case "$planted_dir/wrong.json" --blocks "$OUT/cases/tlp_formats.blocks" planted "$prefix.records" \
             "$prefix.model" "$prefix.log" > "$planted_dir/wrong.check" 2>&1
         if grep -q '^FAIL planted: expect at' "$planted_dir/wrong.check"; then
             pass "planted wrong expectation caught"
@@ -280,6 +280,36 @@ json.dump(case, open(sys.argv[2], 'w'))" "$OUT/cases/tlp_formats.json" "$planted
         fi
     else
         fail planted "no tlp_formats run to plant faults in"
+    fi
+fi
+
+# Show that the first-drop check fails when the entry of the first gap's block is missing
+if [ "$random_only" -eq 0 ] && { [ -z "$only" ] || [ "$only" = drop_closed_queue ]; }; then
+    prefix=$OUT/verilator/drop_closed_queue
+    planted_dir=$OUT/planted
+    mkdir -p "$planted_dir"
+    if [ -f "$prefix.records" ] && [ -f "$prefix.model" ]; then
+        echo "planting a log without the entry of the first gap's block"
+        gap_stamp=$(python3 -c "
+import sys
+for line in open(sys.argv[1]):
+    words = [int(token, 16) for token in line.split()]
+    if words and words[0] >> 28 == 8:
+        print(f'{((words[2] & 0xFFFF) << 32) | words[1]:012x}')
+        break" "$prefix.records")
+        grep -v "^error log: code [0-9]* stamp $gap_stamp\$" "$prefix.log" > "$planted_dir/no_entry.log"
+        python3 "$HERE/check.py" --case "$OUT/cases/drop_closed_queue.json" --blocks "$OUT/cases/drop_closed_queue.blocks" \
+            --compare gaps planted "$prefix.records" "$prefix.model" "$planted_dir/no_entry.log" \
+            > "$planted_dir/no_entry.check" 2>&1
+        if cmp -s "$prefix.log" "$planted_dir/no_entry.log"; then
+            fail planted_first_drop "no log entry at the first gap's stamp $gap_stamp to remove"
+        elif grep -q '^FAIL planted: statistics outputs' "$planted_dir/no_entry.check"; then
+            pass "planted missing first-drop entry caught"
+        else
+            fail planted_first_drop "a missing entry in the first gap's block was not caught, see $planted_dir/no_entry.check"
+        fi
+    else
+        fail planted_first_drop "no drop_closed_queue run to plant a fault in"
     fi
 fi
 
