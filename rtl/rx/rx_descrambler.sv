@@ -9,10 +9,11 @@ module rx_descrambler (
 
   localparam logic [8:0] COM = 9'h1BC;
   localparam logic [8:0] SKP = 9'h11C;
+  localparam logic [8:0] PAD = 9'h1F7;
 
   // State is {lfsr, after_com, ts_remaining}, 21 bits
   function automatic logic [29:0] descramble(input logic [20:0] state, input logic [2:0] kind,
-                                             input logic [8:0] symbol);
+                                             input logic opens, input logic [8:0] symbol);
     logic [15:0] lfsr;
     logic [15:0] next;
     logic        after_com;
@@ -37,8 +38,8 @@ module rx_descrambler (
         // Leave K symbols and TS1 or TS2 bodies as they are
         if (!symbol[8] && !after_com && ts_remaining == 0) result[7:0] = symbol[7:0] ^ key;
 
-        // Open a TS1 or TS2 on a data symbol straight after COM
-        if (!symbol[8] && after_com) ts_remaining = 4'd14;
+        // Open a TS1 or TS2 on a data symbol or PAD straight after COM
+        if (opens && after_com)     ts_remaining = 4'd14;
         else if (ts_remaining != 0)  ts_remaining = ts_remaining - 4'd1;
         lfsr      = next;
         after_com = 1'b0;
@@ -54,12 +55,17 @@ module rx_descrambler (
   // takes them as logical idle.
   logic [26:0] symbol_held;
   logic [8:0]  kind;    // slot k at 3*k: SKP, COM, valid
+  logic [2:0]  opens;   // data or PAD, a training-set body follows after COM
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) kind <= '0;
-    else
-      for (int k = 0; k < 3; k++)
+    if (!rst_n) begin
+      kind  <= '0;
+      opens <= '0;
+    end else
+      for (int k = 0; k < 3; k++) begin
         kind[3*k +: 3] <= {symbol_in[9*k +: 9] == SKP, symbol_in[9*k +: 9] == COM, k < int'(count)};
+        opens[k]       <= !symbol_in[9*k + 8] || symbol_in[9*k +: 9] == PAD;
+      end
   end
 
   // Leave the symbols without a reset, so that the clear maps onto the
@@ -78,7 +84,7 @@ module rx_descrambler (
 
   for (genvar k = 0; k < 3; k++) begin : g_slot
     assign {state_step[21*(k+1) +: 21], plain[9*k +: 9]} =
-      descramble(state_step[21*k +: 21], kind[3*k +: 3], symbol_held[9*k +: 9]);
+      descramble(state_step[21*k +: 21], kind[3*k +: 3], opens[k], symbol_held[9*k +: 9]);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
