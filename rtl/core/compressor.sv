@@ -1085,7 +1085,7 @@ module compressor
     .truncate_words        (truncate_words),
     .f_valid               (f_valid),
     .f_flush               (f_flush),
-    .f_stamp               (f_stamp),
+    .f_stamp               (f_block_stamp),
     .f_skew                (f_skew),
     .f_window              (f_window),
     .f_body_valid          (f_body_valid),

@@ -183,7 +183,9 @@ module compressor_stats
 
   // Count the block's elements and pick its first error
   logic [11:0][2:0]  f_increments;
+  logic [4:0]        f_framing;
   logic [4:0]        f_tlp_errors, f_drop_errors, f_junk_errors, f_bad_errors;
+  logic [3:0]        f_flush_junk;
   always_comb begin : statistics
     logic       s_tlp_window, s_partial_window;
     logic [4:0] s_partial;
@@ -209,8 +211,9 @@ module compressor_stats
     f_increments[COUNT_DLLP_CRC] = ones(s_bad);
     f_increments[COUNT_SETS]     = ones(s_sets);
     f_increments[COUNT_SKP]      = ones(s_skp);
-    f_increments[COUNT_FRAMING]  = ones(s_junk) + 3'(f_tlp_end && s_tlp_window && f_tlp_flags[2])
-                                   + 3'(f_flush && f_flush_pending != 4'd0 && s_partial_window);
+    // Count every junk symbol time of a partial element at a flush
+    f_flush_junk = f_flush && s_partial_window ? f_flush_pending : 4'd0;
+    f_framing    = 5'(ones(s_junk)) + 5'(f_tlp_end && s_tlp_window && f_tlp_flags[2]) + 5'(f_flush_junk);
     f_increments[COUNT_LCRC]     = 3'(f_tlp_end && s_tlp_window && f_tlp_flags[4]);
 
     // Mark the errors of the block by symbol time, to be ordered a cycle later
@@ -230,8 +233,9 @@ module compressor_stats
   logic [3:0]  q_error_count;
   logic [4:0]  e_tlp, e_drop, e_junk, e_bad;
   logic        e_active, e_link;
+  logic [3:0]  e_flush_junk;
   logic [1:0]  e_tlp_code;
-  logic [47:0] e_tlp_stamp, e_link_stamp, e_stamp;
+  logic [47:0] e_tlp_stamp, e_link_stamp, e_stamp, e_flush_stamp;
   logic [5:1][7:0] e_skew;
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -241,6 +245,7 @@ module compressor_stats
       e_junk   <= '0;
       e_bad    <= '0;
       e_link   <= 1'b0;
+      e_flush_junk <= 4'd0;
     end else begin
       e_active <= f_valid || f_flush || inject;
       e_tlp    <= f_tlp_errors;
@@ -248,6 +253,7 @@ module compressor_stats
       e_junk   <= f_junk_errors;
       e_bad    <= f_bad_errors;
       e_link   <= link_ready && !event_is_up && link_window;
+      e_flush_junk <= f_flush_junk;
     end
   end
 
@@ -257,22 +263,34 @@ module compressor_stats
     e_link_stamp <= link_stamp;
     e_stamp      <= f_stamp;
     e_skew       <= f_skew;
+    e_flush_stamp <= f_stamp + stamp_offset(-$signed({2'd0, f_flush_pending}), f_skew);
   end
 
   always_comb begin : error_order
     logic [2:0] s_position;
-    logic       s_before, s_symbol_error;
-    logic [4:0] s_count;
+    logic       s_before, s_symbol_error, s_drop_later;
+    logic [5:0] s_count;
     q_error_valid = 1'b0;
     q_error_code  = 8'd0;
     q_error_stamp = e_tlp_stamp;
     s_position = 3'd0;
     s_before = 1'b0;
     s_symbol_error = 1'b0;
-    s_count = 5'd0;
+    s_count = 6'(e_flush_junk);
+
+    // Start from the junk of a partial element at a flush. A TLP cut by the flush always starts
+    // before it, so only the drop needs a stamp compare.
+    s_drop_later = 1'b0;
+    if (e_flush_junk != 4'd0) begin
+      q_error_valid = 1'b1;
+      q_error_code  = ERROR_FRAMING;
+      q_error_stamp = e_flush_stamp;
+      s_drop_later  = started_stamp >= e_flush_stamp;
+    end
+
     for (int k = 4; k >= 0; k--) begin
-      s_count = s_count + 5'(e_tlp[k]) + 5'(e_junk[k]) + 5'(e_bad[k]) + 5'(e_drop[k]);
-      if (e_drop[k]) begin
+      s_count = s_count + 6'(e_tlp[k]) + 6'(e_junk[k]) + 6'(e_bad[k]) + 6'(e_drop[k]);
+      if (e_drop[k] && !s_drop_later) begin
         q_error_valid = 1'b1;
         q_error_code  = ERROR_DROP;
         q_error_stamp = started_stamp;
@@ -303,10 +321,10 @@ module compressor_stats
       q_error_valid = 1'b1;
       q_error_code  = ERROR_LINK_DOWN;
       q_error_stamp = e_link_stamp;
-      s_count = 5'd1;
+      s_count = 6'd1;
     end
     q_error_valid = q_error_valid && e_active;
-    q_error_count = s_count > 5'd15 ? 4'd15 : s_count[3:0];
+    q_error_count = s_count > 6'd15 ? 4'd15 : s_count[3:0];
     if (s_symbol_error)
       q_error_stamp = e_stamp + stamp_offset(6'(s_position) - 6'(s_before), e_skew);
   end
@@ -314,6 +332,7 @@ module compressor_stats
 
   logic [4:0][31:0]  q_body_word;
   logic [11:0][2:0]  q_increments;
+  logic [4:0]        q_framing, framing_backlog, framing_total;
   logic [4:0][31:0]  body_compacted;
   logic [2:0]        body_compacted_count;
 
@@ -321,11 +340,17 @@ module compressor_stats
     if (!rst_n) begin
       q_body_keep   <= '0;
       q_increments  <= '0;
+      q_framing     <= 5'd0;
     end else begin
       q_body_keep   <= f_valid ? body_keep : '0;
       q_increments  <= f_increments;
+      q_framing     <= f_framing;
     end
   end
+
+  // Pass the framing count on at most 7 a cycle, because the counter inputs are 3 bits wide.
+  // A flush can bring up to 16, and the rest is passed on in the next two cycles.
+  assign framing_total = q_framing + framing_backlog;
 
   always_ff @(posedge clk) begin
     q_body_word   <= f_body_word;
@@ -350,6 +375,7 @@ module compressor_stats
     if (!rst_n) begin
       body_write_count <= 3'd0;
       block_increments <= '0;
+      framing_backlog  <= 5'd0;
       error_valid      <= 1'b0;
       error_code       <= 8'd0;
       error_stamp      <= 48'd0;
@@ -357,6 +383,8 @@ module compressor_stats
     end else begin
       body_write_count <= body_compacted_count;
       block_increments <= q_increments;
+      block_increments[COUNT_FRAMING] <= framing_total > 5'd7 ? 3'd7 : framing_total[2:0];
+      framing_backlog  <= framing_total > 5'd7 ? framing_total - 5'd7 : 5'd0;
       error_valid      <= q_error_valid;
       error_code       <= q_error_code;
       error_stamp      <= q_error_stamp;
