@@ -126,6 +126,12 @@ module command_parser #(
     end
   end
 
+  // Spot a DOMAIN_RESET write of the USB domain
+  logic usb_reset_write;
+
+  assign usb_reset_write = (opcode == CMD_WRITE) && (request_address == ADDRESS_DOMAIN_RESET) &&
+                           request_data[2];
+
   // Stream handshakes
   logic rx_take;
   logic tx_take;
@@ -230,12 +236,14 @@ module command_parser #(
           end
         end
 
-        // A core reset at any point of the access makes the answer busy
+        // A core reset at any point of the access makes the answer busy. A busy USB reset write
+        // may still have reached reset control, so it holds the port as an accepted one does.
         PARSE_REQUEST: begin
           if (!core_ready) begin
-            out_bytes <= {32'h0, STATUS_BUSY, opcode | 8'h80};
-            out_left  <= (opcode == CMD_READ) ? 3'd6 : 3'd2;
-            state     <= PARSE_SEND;
+            out_bytes        <= {32'h0, STATUS_BUSY, opcode | 8'h80};
+            out_left         <= (opcode == CMD_READ) ? 3'd6 : 3'd2;
+            hold_after_reply <= usb_reset_write;
+            state            <= PARSE_SEND;
           end else if (request_ready) begin
             state <= PARSE_REPLY_WAIT;
           end
@@ -243,9 +251,10 @@ module command_parser #(
 
         PARSE_REPLY_WAIT: begin
           if (!core_ready) begin
-            out_bytes <= {32'h0, STATUS_BUSY, opcode | 8'h80};
-            out_left  <= (opcode == CMD_READ) ? 3'd6 : 3'd2;
-            state     <= PARSE_SEND;
+            out_bytes        <= {32'h0, STATUS_BUSY, opcode | 8'h80};
+            out_left         <= (opcode == CMD_READ) ? 3'd6 : 3'd2;
+            hold_after_reply <= usb_reset_write;
+            state            <= PARSE_SEND;
           end else if (reply_valid) begin
             reply_status_held <= reply_status;
             reply_data_held   <= reply_data;
@@ -264,8 +273,7 @@ module command_parser #(
                 out_bytes <= {32'h0, reply_status_held, 8'h81};
                 out_left  <= 3'd2;
               end
-              hold_after_reply <= (opcode == CMD_WRITE) && (request_address == ADDRESS_DOMAIN_RESET) &&
-                                  request_data[2] && (reply_status_held == STATUS_DONE);
+              hold_after_reply <= usb_reset_write && (reply_status_held == STATUS_DONE);
               state <= PARSE_SEND;
             end
 
