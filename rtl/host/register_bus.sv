@@ -26,94 +26,137 @@ module register_bus (
   input  logic [7:0]  reg_status
 );
 
-  // Hold both halves in reset while either domain is, in step with the handshakes
-  logic link_usb_rst_n;
-  logic link_core_rst_n;
+  // Each half is cleared by its own domain reset alone, and sees the other half only through
+  // synchronizers, so a reset of one domain changes nothing in the other between its clock edges.
+  // A request and its reply form one four-phase handshake: the request level stays up until the
+  // reply has been taken, and the reply level until the request level has dropped.
 
-  reset_sync usb_link_reset (
-    .clk(usb_clk), .rst_in_n(usb_rst_n & core_rst_n), .rst_out_n(link_usb_rst_n)
-  );
-  reset_sync core_link_reset (
-    .clk(core_clk), .rst_in_n(core_rst_n & usb_rst_n), .rst_out_n(link_core_rst_n)
-  );
+  // Keep taken data back for this many cycles more. A reset that clears its source during the take
+  // has by then shown as a drop of the level, so data cleared halfway is never passed on.
+  localparam int CONFIRM_CYCLES = 3;
 
-  // Report the core side ready only after its half has left reset
-  logic core_side_up;
-
-  always_ff @(posedge core_clk or negedge link_core_rst_n) begin
-    if (!link_core_rst_n) core_side_up <= 1'b0;
-    else                  core_side_up <= 1'b1;
-  end
-
-  sync_bits #(.WIDTH(1)) sync_core_up (
-    .clk(usb_clk), .rst_n(link_usb_rst_n), .in(core_side_up), .out(core_ready)
-  );
-
-  // Register the request ahead of the crossing, away from the parser's decisions
-  logic        request_pending;
+  logic        request_level;
   logic [40:0] request_held;
-  logic        request_source_ready;
-  logic [40:0] request_word;
+  logic        request_seen;
+  logic        reply_level;
+  logic [39:0] reply_held;
+  logic        reply_seen;
+  logic        core_side_up;
 
-  assign request_ready = link_usb_rst_n && !request_pending;
+  // USB side: level views of the core half
+  // Reset the reply view to high, so that no request starts before the real level has arrived.
+  sync_bits #(.WIDTH(1)) sync_core_up (
+    .clk(usb_clk), .rst_n(usb_rst_n), .in(core_side_up), .out(core_ready)
+  );
+  sync_bits #(.WIDTH(1), .RESET_VALUE(1'b1)) sync_reply (
+    .clk(usb_clk), .rst_n(usb_rst_n), .in(reply_level), .out(reply_seen)
+  );
 
-  always_ff @(posedge usb_clk or negedge link_usb_rst_n) begin
-    if (!link_usb_rst_n) begin
-      request_pending <= 1'b0;
-      request_held    <= '0;
-    end else if (request_valid && request_ready) begin
-      request_pending <= 1'b1;
-      request_held    <= {request_write, request_address, request_data};
-    end else if (request_source_ready) begin
-      request_pending <= 1'b0;
+  // USB side: raise the request, take the reply once it has stayed up
+  logic        reply_taken;
+  logic [1:0]  reply_age;
+  logic [39:0] reply_word;
+
+  assign request_ready = core_ready && !request_level && !reply_seen;
+
+  always_ff @(posedge usb_clk or negedge usb_rst_n) begin
+    if (!usb_rst_n) begin
+      request_level <= 1'b0;
+      request_held  <= '0;
+      reply_taken   <= 1'b0;
+      reply_age     <= '0;
+      reply_valid   <= 1'b0;
+      reply_word    <= '0;
+    end else begin
+      reply_valid <= 1'b0;
+
+      if (!core_ready) begin
+        request_level <= 1'b0;
+        reply_taken   <= 1'b0;
+      end else if (!request_level) begin
+        if (request_valid && request_ready) begin
+          request_level <= 1'b1;
+          request_held  <= {request_write, request_address, request_data};
+        end
+      end else if (!reply_taken) begin
+        if (reply_seen) begin
+          reply_word  <= reply_held;
+          reply_taken <= 1'b1;
+          reply_age   <= '0;
+        end
+      end else if (!reply_seen) begin
+        // Drop a reply whose level fell while it was taken, because the core half was reset
+        reply_taken <= 1'b0;
+      end else if (reply_age == 2'(CONFIRM_CYCLES)) begin
+        reply_valid   <= 1'b1;
+        request_level <= 1'b0;
+        reply_taken   <= 1'b0;
+      end else begin
+        reply_age <= reply_age + 1'b1;
+      end
     end
   end
 
-  // Request to the core
-  handshake_sync #(.WIDTH(41)) request_crossing (
-    .src_clk(usb_clk), .src_rst_n(usb_rst_n),
-    .src_valid(request_pending), .src_data(request_held),
-    .src_ready(request_source_ready),
-    .dst_clk(core_clk), .dst_rst_n(core_rst_n),
-    .dst_valid(reg_valid), .dst_data(request_word)
+  assign reply_status = reply_word[39:32];
+  assign reply_data   = reply_word[31:0];
+
+  // Core side: level view of the USB half
+  // Reset the request view to high, so that the core half comes up only once a level raised ahead
+  // of its reset has been seen to drop.
+  sync_bits #(.WIDTH(1), .RESET_VALUE(1'b1)) sync_request (
+    .clk(core_clk), .rst_n(core_rst_n), .in(request_level), .out(request_seen)
   );
+
+  // Core side: pass on a request that has stayed up, and hold its reply
+  logic        request_taken;
+  logic        request_active;
+  logic [1:0]  request_age;
+  logic [40:0] request_word;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      core_side_up   <= 1'b0;
+      request_taken  <= 1'b0;
+      request_active <= 1'b0;
+      request_age    <= '0;
+      request_word   <= '0;
+      reg_valid      <= 1'b0;
+      reply_level    <= 1'b0;
+      reply_held     <= '0;
+    end else begin
+      reg_valid <= 1'b0;
+
+      if (!core_side_up) begin
+        core_side_up <= !request_seen;
+      end else if (reply_level) begin
+        if (!request_seen) reply_level <= 1'b0;
+      end else if (request_active) begin
+        if (reg_done) begin
+          reply_held     <= {reg_status, reg_read_data};
+          reply_level    <= 1'b1;
+          request_active <= 1'b0;
+        end
+      end else if (request_taken) begin
+        // Drop a request whose level fell while it was taken, because the USB half was reset
+        if (!request_seen) begin
+          request_taken <= 1'b0;
+        end else if (request_age == 2'(CONFIRM_CYCLES)) begin
+          reg_valid      <= 1'b1;
+          request_active <= 1'b1;
+          request_taken  <= 1'b0;
+        end else begin
+          request_age <= request_age + 1'b1;
+        end
+      end else if (request_seen) begin
+        request_word  <= request_held;
+        request_taken <= 1'b1;
+        request_age   <= '0;
+      end
+    end
+  end
 
   assign reg_write      = request_word[40];
   assign reg_address    = request_word[39:32];
   assign reg_write_data = request_word[31:0];
-
-  // Hold the reply until the crossing takes it
-  logic        reply_pending;
-  logic [39:0] reply_held;
-  logic        reply_accept;
-  logic [39:0] reply_word;
-
-  always_ff @(posedge core_clk or negedge link_core_rst_n) begin
-    if (!link_core_rst_n) begin
-      reply_pending <= 1'b0;
-      reply_held    <= '0;
-    end else if (reg_done) begin
-      reply_pending <= 1'b1;
-      reply_held    <= {reg_status, reg_read_data};
-    end else if (reply_accept) begin
-      reply_pending <= 1'b0;
-    end
-  end
-
-  // Reply to the USB side
-  logic reply_source_ready;
-
-  assign reply_accept = reply_pending && reply_source_ready;
-
-  handshake_sync #(.WIDTH(40)) reply_crossing (
-    .src_clk(core_clk), .src_rst_n(core_rst_n),
-    .src_valid(reply_pending), .src_data(reply_held),
-    .src_ready(reply_source_ready),
-    .dst_clk(usb_clk), .dst_rst_n(usb_rst_n),
-    .dst_valid(reply_valid), .dst_data(reply_word)
-  );
-
-  assign reply_status = reply_word[39:32];
-  assign reply_data   = reply_word[31:0];
 
 endmodule
