@@ -134,8 +134,13 @@ module usb_host_model #(
     to_tail = (to_tail + 1) % QUEUE_SIZE;
   endtask
 
+  // Assign the results by name, because Icarus refuses a return in a function called from a fork
+  function automatic int queued_count();
+    queued_count = (to_tail - to_head + QUEUE_SIZE) % QUEUE_SIZE;
+  endfunction
+
   function automatic int received_count();
-    return (from_tail - from_head + QUEUE_SIZE) % QUEUE_SIZE;
+    received_count = (from_tail - from_head + QUEUE_SIZE) % QUEUE_SIZE;
   endfunction
 
   task automatic flush_received();
