@@ -94,9 +94,12 @@ module memory_subsystem #(
     else              sdram_side_ready <= channels_ready;
   end
 
-  // Drop ready in the core as soon as the SDRAM side enters reset, so no row is taken
-  // while the logic behind staging is in reset.
-  reset_sync ready_to_core (.clk(core_clk), .rst_in_n(sdram_side_ready & core_rst_n), .rst_out_n(sdram_ready_seen));
+  // Bring ready into the core as a plain two-flop level, cleared by the core reset only. The
+  // SDRAM reset clears its source without a clock, and staging, the packer and capture control
+  // must all take its fall at the same core edge, so ready drops two or three core cycles late.
+  sync_bits #(.WIDTH(1)) ready_to_core (
+    .clk(core_clk), .rst_n(core_rst_n), .in(sdram_side_ready), .out(sdram_ready_seen)
+  );
 
   sync_bits #(.WIDTH(1), .RESET_VALUE(1'b1)) sync_invalid (
     .clk(core_clk), .rst_n(core_rst_n), .in(trace_invalid_flag), .out(trace_invalid)

@@ -97,7 +97,7 @@ module staging #(
   end
 
   // Register the ready flag away from the 96 write enables. It counts the row taken in this
-  // cycle and waits a cycle after SETTLE, and the SDRAM-side reset still clears it at once.
+  // cycle and waits a cycle after SETTLE.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) room_ready <= 1'b0;
     else             room_ready <= (state == RUN) && !pending_start && !pending_flush && !capture_start &&
