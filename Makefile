@@ -12,13 +12,13 @@ RTL_PKG    := rtl/common/analyzer_pkg.sv $(filter-out rtl/common/analyzer_pkg.sv
 RTL_FILES  := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(wildcard rtl/common/*.sv rtl/rx/*.sv rtl/core/*.sv rtl/mem/*.sv rtl/host/*.sv rtl/top/*.sv)))
 SIM_PRIMS  := $(sort $(wildcard sim/primitives/*.sv))
 
-.PHONY: all ci lint model model-test unit sim synth pack pnr pnr-seeds bitstream crossings stats coverage netlist fourstate unit-table compressor-random rates clean
+.PHONY: all ci lint model model-test unit sim synth reset-paths pack pnr pnr-seeds bitstream crossings stats coverage netlist fourstate unit-table compressor-random rates clean
 
 all: ci
 
 # Steps run by continuous integration
 ci:
-	python3 scripts/run_tests.py lint model-test unit sim coverage fourstate synth pack mutation
+	python3 scripts/run_tests.py lint model-test unit sim coverage fourstate synth reset-paths pack mutation
 
 lint:
 	@mkdir -p $(BUILD)/lint
@@ -41,6 +41,11 @@ $(BUILD)/synth/inputs-$(SYNTH_HASH):
 	rm -f $(BUILD)/synth/inputs-*
 	BUILD=$(BUILD) TOP=$(TOP) RTL_FILES="$(RTL_FILES)" yosys -c scripts/synth.tcl -l $(BUILD)/synth/yosys.log
 	touch $@
+
+# Reset assertion paths of the synthesized netlist against the clock and reset plan
+reset-paths: $(BUILD)/synth/$(TOP).json
+	python3 scripts/check_reset_paths.py $< --top $(TOP) --list doc/clocks_resets.rst \
+	  --paths $(BUILD)/synth/reset_paths.txt $(if $(RESET_KNOWN_MISSES),--known-misses $(RESET_KNOWN_MISSES))
 
 pack: $(BUILD)/synth/$(TOP).json
 	@mkdir -p $(BUILD)/pack

@@ -681,3 +681,63 @@ wait 200 us and initialize the memory, and staging resynchronizes with the trace
 writer. Each receive direction starts when its own PLL locks, independently of
 the other. What each domain reset does to the ports is given in the
 specification, under Domain resets.
+
+Reset assertion paths
+~~~~~~~~~~~~~~~~~~~~~
+
+A reset synchronizer asserts its output without a clock, and every flop that it
+clears asynchronously changes at that moment too. Such a change is safe where it
+reaches a register that the same reset clears, because that register is then in
+reset as well. A reset that always asserts together with the synchronizer
+counts as the same reset, for example its own input or a reset fed by the AND
+of both. Anywhere else the change arrives at an arbitrary point of the
+destination's clock cycle, and two flops of one register or state machine can
+take different values at one edge. The assertion must therefore reach another
+register only through a flop of the destination's clock that the reset does not
+clear, as a synchronizer's first stage does.
+
+``scripts/check_reset_paths.py`` checks this on the synthesized netlist. It
+finds every reset synchronizer by its structure (two or more flops on one clock
+and one asynchronous clear, the first shifting in the released level) and fails
+if it finds none, or if a flop of ``reset_sync`` is left out of a chain. From
+the output of each synchronizer and from the Q of every flop that it clears, it
+traces forward through LUTs, carry chains, wide multiplexers and distributed RAM
+reads, and stops at flops, block RAMs and I/O cells. It reports each data,
+enable and synchronous set or reset pin of a flop, and each write enable,
+address and data pin of a RAM, that it reaches on a register that the same
+reset does not clear asynchronously. A flop whose data pin is driven straight
+from the traced Q and whose own Q feeds exactly one flop of its clock is a
+synchronizer stage and is not reported. You run it after synthesis:
+
+.. code-block:: sh
+
+   make reset-paths
+
+Every reported path must match a row of the table below, or the check fails.
+It also fails on a row that matches no path, on an unparsed table line, on a
+cell it cannot trace through, and on a netlist that holds no ``TRELLIS_FF`` or
+``LUT4`` cells. A register is named after its RTL signal where synthesis kept
+one, otherwise after the source file and line of its ``always_ff`` block, or
+after its cell. In the Destination column, "without a reset" limits a row to
+registers and RAM ports that no asynchronous reset clears, and "on its clock"
+to those clocked like the traced flop.
+
+.. list-table:: Reset assertion paths into logic
+   :header-rows: 1
+
+   * - Path
+     - Reset
+     - Through
+     - Destination
+     - Reason
+     - Bound
+   * - data without a reset
+     - ``*``
+     - ``*``
+     - ``*`` without a reset, on its clock
+     - A register or RAM port without a reset holds data that flops cleared
+       by the same reset qualify (valid flags, pointers, state), so a value
+       taken at the asserting edge is not used before those flops have been
+       released and have loaded it again. It acts as the plain flop of the
+       destination's clock through which any later use passes.
+     - one period of the clock, as for a synchronizer's first stage

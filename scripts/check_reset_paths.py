@@ -468,6 +468,21 @@ def read_allowed(path, title):
     return allowed
 
 
+# Each line is the start of a failure label, a vertical bar, then the reason
+def read_known_misses(path):
+    misses = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            line = line.strip()
+            if not line or line.startswith("#"):
+                continue
+            label, bar, reason = line.partition("|")
+            if not bar or not label.strip() or not reason.strip():
+                raise ValueError(f"{path}:{number}: expected a label, a vertical bar and a reason")
+            misses.append([label.strip(), reason.strip(), 0])
+    return misses
+
+
 def row_matches(row, reset, through, destination, group):
     if row["unreset"] and not group["unreset"]:
         return False
@@ -485,11 +500,13 @@ def main():
     parser.add_argument("--list", required=True, help="clock and reset plan holding the table of allowed paths")
     parser.add_argument("--table", default="Reset assertion paths into logic")
     parser.add_argument("--paths", help="write one line per reset, through flop and destination group")
+    parser.add_argument("--known-misses", help="file of path groups that fail for a listed reason")
     args = parser.parse_args()
 
     print(f"check_reset_paths: reading {args.netlist}", flush=True)
     try:
         allowed = read_allowed(args.list, args.table)
+        known = read_known_misses(args.known_misses) if args.known_misses else []
         with open(args.netlist) as handle:
             data = json.load(handle)
         netlist = Netlist(data, args.top)
@@ -501,7 +518,7 @@ def main():
         counts[info["type"]] += 1
     print(f"check_reset_paths: {len(netlist.cells)} cells, {counts[FLOP]} flops, {len(allowed)} allowed paths listed",
           flush=True)
-    failures = 0
+    failures = misses = 0
     if not counts[FLOP] or not counts["LUT4"]:
         fail("the netlist holds no TRELLIS_FF or LUT4 cells, so it is not a synth_ecp5 netlist")
         return 1
@@ -574,6 +591,7 @@ def main():
         group["owners"].add(owner[cell][1] if cell in owner else "no reset")
     lines = []
     unlisted_count = 0
+    dirty = set()
     for (reset, through), destinations in sorted(groups.items()):
         unlisted = []
         for destination, group in sorted(destinations.items()):
@@ -589,8 +607,16 @@ def main():
             f"{name} ({', '.join(sorted(destinations[name]['pins']))}; "
             f"{', '.join(sorted(destinations[name]['owners']))})" for name in unlisted)
         lines.append(text)
-        failures += 1
-        fail(f"unlisted path: {text}")
+        dirty.add(reset)
+        label = f"unlisted path: {text}"
+        miss = next((miss for miss in known if label.startswith(miss[0])), None)
+        if miss:
+            miss[2] += 1
+            misses += 1
+            print(f"check_reset_paths: MISS {label}", flush=True)
+        else:
+            failures += 1
+            fail(label)
     for row in allowed:
         if row["arcs"]:
             print(f"check_reset_paths: allowed path '{row['name']}': {row['arcs']} registers", flush=True)
@@ -602,9 +628,21 @@ def main():
         with open(args.paths, "w") as handle:
             handle.write("".join(line + "\n" for line in lines))
 
+    # Accept only listed misses that still fail, and never a stale listing
+    for label, reason, count in known:
+        if count:
+            print(f"check_reset_paths: known miss: {label}: {reason}", flush=True)
+        else:
+            failures += 1
+            fail(f"listed miss '{label}' now passes, remove it from {args.known_misses}")
+    clean = len({re.sub(r"(\.stage|\.rst_out_n)?_TRELLIS_FF.*$", "", chain[-1]) for chain in chains} - dirty)
+    print(f"{clean} passed, {failures + misses} failed", flush=True)
     if failures:
         print(f"check_reset_paths: {failures} failures", flush=True)
         return 1
+    if misses:
+        print(f"check_reset_paths: {misses} path groups fail as listed misses", flush=True)
+        return 0
     print("check_reset_paths: every reset reaches logic only through a flop it clears or a listed path", flush=True)
     return 0
 

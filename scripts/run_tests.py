@@ -24,6 +24,7 @@ UNIT_TESTS = [
     "tests/host/run.sh",
     "tests/top/capture_meet.sh",
     "tests/crossings/run.sh",
+    "tests/crossings/reset_paths.sh",
 ]
 
 STEPS = {
@@ -32,13 +33,14 @@ STEPS = {
     "unit": [["bash", path] for path in UNIT_TESTS],
     "sim": [["bash", "tests/top/run.sh"]],
     "synth": [["make", "synth"], ["python3", "scripts/check_synth.py", f"{BUILD}/synth/yosys.log"]],
+    "reset-paths": [["make", "reset-paths", "RESET_KNOWN_MISSES=tests/cases/crossings/known_misses.txt"]],
     "pack": [["make", "pack", "PACK_KNOWN_MISSES=tests/cases/pack/known_misses.txt"]],
     "mutation": [["bash", "tests/mutation/run.sh"]],
     "coverage": [["bash", "tests/coverage/run.sh"]],
     "fourstate": [["bash", "tests/fourstate/run.sh"]],
 }
 
-AFTER = {"pack": "synth"}
+AFTER = {"pack": "synth", "reset-paths": "synth"}
 
 
 def run_command(step, command):
