@@ -705,7 +705,9 @@ traces forward through LUTs, carry chains, wide multiplexers and distributed RAM
 reads, and stops at flops, block RAMs and I/O cells. It reports each data,
 enable and synchronous set or reset pin of a flop, and each write enable,
 address and data pin of a RAM, that it reaches on a register that the same
-reset does not clear asynchronously. A flop whose data pin is driven straight
+reset does not clear asynchronously. It also reports an asynchronous reset pin
+that the trace reaches without holding it asserted, because the assertion then
+changes that flop at an arbitrary time or releases it. A flop whose data pin is driven straight
 from the traced Q and whose own Q feeds exactly one flop of its clock is a
 synchronizer stage and is not reported. You run it after synthesis:
 

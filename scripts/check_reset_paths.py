@@ -555,7 +555,7 @@ def main():
         sources.pop(None, None)
         reached = 0
         for cell, pin, role in sorted(trace.reach(set(sources))):
-            if cell in cleared_all or role == "clear":
+            if cell in cleared_all:
                 continue
             for net in sorted(trace.back(cell, pin, sources)):
                 if trace.synchronizer_stage(cell, pin, net):
@@ -588,7 +588,10 @@ def main():
         group["owners"] = group.get("owners", set())
     for (source, cell), finding in findings.items():
         group = groups[(finding["reset"], finding["through"])][finding["destination"]]
-        group["owners"].add(owner[cell][1] if cell in owner else "no reset")
+        if cell in owner:
+            group["owners"].add(owner[cell][1])
+        else:
+            group["owners"].add("other asynchronous reset" if trace.cleared_by_any(cell) else "no reset")
     lines = []
     unlisted_count = 0
     dirty = set()

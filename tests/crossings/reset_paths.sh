@@ -10,7 +10,8 @@ passed=0
 failed=0
 
 # Synthesize the test design with and without a planted path
-for build in "good:" "reset_data:-DPLANT_RESET_DATA" "through:-DPLANT_THROUGH_FLOP" "no_sync:-DNO_RESET_SYNC"; do
+for build in "good:" "reset_data:-DPLANT_RESET_DATA" "through:-DPLANT_THROUGH_FLOP" "gated:-DPLANT_GATED_CLEAR" \
+    "no_sync:-DNO_RESET_SYNC"; do
   name="${build%%:*}"
   define="${build#*:}"
   echo "reset_paths: synthesizing $name"
@@ -47,6 +48,8 @@ expect "reset output used as enable" fail "unlisted path: reset link_reset into 
   "$work/reset_data.json" "${list[@]}"
 expect "cleared flop used as enable" fail "unlisted path: reset link_reset through link_up into state" \
   "$work/through.json" "${list[@]}"
+expect "clear gated by data" fail "unlisted path: reset link_reset into link_out (LSR; other asynchronous reset)" \
+  "$work/gated.json" "${list[@]}"
 expect "no synchronizer" fail "no reset synchronizer found" "$work/no_sync.json" "${list[@]}"
 
 # List the planted path, then list it as a known miss

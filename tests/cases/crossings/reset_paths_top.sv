@@ -65,8 +65,24 @@ module reset_paths_top (
 
   always_ff @(posedge clk) data_held <= data_in ^ {state, link_count};
 
+`ifdef PLANT_GATED_CLEAR
+  // Clear a flag by the link reset only while start is low
+  logic gated_rst_n;
+  logic gated_flag;
+
+  assign gated_rst_n = link_rst_n | start;
+
+  always_ff @(posedge clk or negedge gated_rst_n) begin
+    if (!gated_rst_n) gated_flag <= 1'b0;
+    else              gated_flag <= 1'b1;
+  end
+
+  assign link_out = gated_flag;
+`else
+  assign link_out = link_up;
+`endif
+
   assign state_out = state;
   assign data_out  = data_held;
-  assign link_out  = link_up;
 
 endmodule
