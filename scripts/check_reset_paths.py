@@ -468,7 +468,7 @@ def read_allowed(path, title):
     return allowed
 
 
-# Each line is the start of a failure label, a vertical bar, then the reason
+# Each line is a pattern of "reset R [through T] into D", a vertical bar, then the reason
 def read_known_misses(path):
     misses = []
     with open(path) as handle:
@@ -500,7 +500,7 @@ def main():
     parser.add_argument("--list", required=True, help="clock and reset plan holding the table of allowed paths")
     parser.add_argument("--table", default="Reset assertion paths into logic")
     parser.add_argument("--paths", help="write one line per reset, through flop and destination group")
-    parser.add_argument("--known-misses", help="file of path groups that fail for a listed reason")
+    parser.add_argument("--known-misses", help="file of paths that fail for a listed reason")
     args = parser.parse_args()
 
     print(f"check_reset_paths: reading {args.netlist}", flush=True)
@@ -596,30 +596,36 @@ def main():
     unlisted_count = 0
     dirty = set()
     for (reset, through), destinations in sorted(groups.items()):
+        head = f"reset {reset}" + (f" through {through}" if through else "")
         unlisted = []
+        excused = []
         for destination, group in sorted(destinations.items()):
             row = next((row for row in allowed if row_matches(row, reset, through, destination, group)), None)
-            if row is None:
-                unlisted.append(destination)
-            else:
+            if row is not None:
                 row["arcs"] += 1
+                continue
+            unlisted.append(destination)
+            miss = next((miss for miss in known if fnmatch.fnmatchcase(f"{head} into {destination}", miss[0])), None)
+            if miss:
+                miss[2] += 1
+                excused.append(destination)
         if not unlisted:
             continue
         unlisted_count += len(unlisted)
-        text = f"reset {reset}" + (f" through {through}" if through else "") + " into " + ", ".join(
-            f"{name} ({', '.join(sorted(destinations[name]['pins']))}; "
-            f"{', '.join(sorted(destinations[name]['owners']))})" for name in unlisted)
-        lines.append(text)
         dirty.add(reset)
-        label = f"unlisted path: {text}"
-        miss = next((miss for miss in known if label.startswith(miss[0])), None)
-        if miss:
-            miss[2] += 1
+
+        def describe(names):
+            return f"{head} into " + ", ".join(
+                f"{name} ({', '.join(sorted(destinations[name]['pins']))}; "
+                f"{', '.join(sorted(destinations[name]['owners']))})" for name in names)
+
+        lines.append(describe(unlisted))
+        if excused:
             misses += 1
-            print(f"check_reset_paths: MISS {label}", flush=True)
-        else:
+            print(f"check_reset_paths: MISS unlisted path: {describe(excused)}", flush=True)
+        if len(excused) < len(unlisted):
             failures += 1
-            fail(label)
+            fail(f"unlisted path: {describe([name for name in unlisted if name not in excused])}")
     for row in allowed:
         if row["arcs"]:
             print(f"check_reset_paths: allowed path '{row['name']}': {row['arcs']} registers", flush=True)

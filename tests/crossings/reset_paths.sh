@@ -56,10 +56,12 @@ expect "no synchronizer" fail "no reset synchronizer found" "$work/no_sync.json"
 { cat "$cases/reset_paths.rst"; printf '%s\n' '   * - link flag' '     - ``link_reset``' '     - ``link_up``' \
     '     - ``state``' '     - planted' '     - none'; } > "$work/listed.rst"
 expect "listed path passes" pass "allowed path 'link flag': 1 registers" "$work/through.json" --list "$work/listed.rst"
-echo "unlisted path: reset link_reset through link_up | planted" > "$work/known.txt"
-expect "known miss passes" pass "known miss: unlisted path: reset link_reset" "$work/through.json" "${list[@]}" \
+echo "reset link_reset through link_up into * | planted" > "$work/known.txt"
+expect "known miss passes" pass "known miss: reset link_reset through link_up into \*: planted" "$work/through.json" "${list[@]}" \
   --known-misses "$work/known.txt"
 expect "stale known miss" fail "now passes" "$work/good.json" "${list[@]}" --known-misses "$work/known.txt"
+expect "known miss of another path" fail "FAIL unlisted path: reset link_reset into state" "$work/reset_data.json" \
+  "${list[@]}" --known-misses "$work/known.txt"
 
 # Datapath without a reset is allowed only through its row
 python3 - "$cases/reset_paths.rst" "$work/no_row.rst" <<'PYTHON'
