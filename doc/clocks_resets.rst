@@ -716,6 +716,10 @@ synchronizer stage and is not reported. You run it after synthesis:
    make reset-paths
 
 Every reported path must match a row of the table below, or the check fails.
+Continuous integration runs the target with ``RESET_KNOWN_MISSES`` set to a
+file of paths that fail for a stated reason, one pattern of reset, through flop
+and destination a line. A path that no pattern names still fails, and so does a
+pattern that names no failing path.
 It also fails on a row that matches no path, on an unparsed table line, on a
 cell it cannot trace through, and on a netlist that holds no ``TRELLIS_FF`` or
 ``LUT4`` cells. A register is named after its RTL signal where synthesis kept
