@@ -707,19 +707,15 @@ enable and synchronous set or reset pin of a flop, and each write enable,
 address and data pin of a RAM, that it reaches on a register that the same
 reset does not clear asynchronously. It also reports an asynchronous reset pin
 that the trace reaches without holding it asserted, because the assertion then
-changes that flop at an arbitrary time or releases it. A flop whose data pin is driven straight
-from the traced Q and whose own Q feeds exactly one flop of its clock is a
-synchronizer stage and is not reported. You run it after synthesis:
+changes that flop at an arbitrary time or releases it. A flop whose data pin is
+driven straight from the traced Q and whose own Q feeds exactly one flop of its
+clock is a synchronizer stage and is not reported. You run it after synthesis:
 
 .. code-block:: sh
 
    make reset-paths
 
 Every reported path must match a row of the table below, or the check fails.
-Continuous integration runs the target with ``RESET_KNOWN_MISSES`` set to a
-file of paths that fail for a stated reason, one pattern of reset, through flop
-and destination a line. A path that no pattern names still fails, and so does a
-pattern that names no failing path.
 It also fails on a row that matches no path, on an unparsed table line, on a
 cell it cannot trace through, and on a netlist that holds no ``TRELLIS_FF`` or
 ``LUT4`` cells. A register is named after its RTL signal where synthesis kept
@@ -727,6 +723,11 @@ one, otherwise after the source file and line of its ``always_ff`` block, or
 after its cell. In the Destination column, "without a reset" limits a row to
 registers and RAM ports that no asynchronous reset clears, and "on its clock"
 to those clocked like the traced flop.
+
+Continuous integration runs the target with ``RESET_KNOWN_MISSES`` set to a
+file of paths that fail for a stated reason, one pattern of reset, through flop
+and destination a line. A path that no pattern names still fails, and so does a
+pattern that names no failing path.
 
 .. list-table:: Reset assertion paths into logic
    :header-rows: 1
