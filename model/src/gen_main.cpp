@@ -11,7 +11,7 @@ using namespace analyzer;
 static int usage() {
   std::cerr << "usage: gen [--mix NAME] [--seed N] [--symbol-times N] [--skew L0,L1,L2,L3] [--skew-b L0,L1,L2,L3]\n"
                "           [--base STAMP] [--down-at N ...] [--down-length N] [--down-direction A|B|both] [--training N]\n"
-               "           [--retraining N] [--end-down]\n"
+               "           [--retraining N] [--end-down] [--down-partial ts1|eios|dllp:N]\n"
                "           [--prefix PATH] [--logical-a F] [--logical-b F] [--wire-a F] [--wire-b F]\n"
                "           [--blocks-a F] [--blocks-b F]\n"
                "mixes:";
@@ -37,7 +37,7 @@ int main(int argc, char** argv) {
   try {
     Options options(argc, argv,
                     {"mix", "seed", "symbol-times", "skew", "skew-b", "base", "down-at", "down-length",
-                     "down-direction", "training", "retraining", "prefix", "logical-a", "logical-b", "wire-a", "wire-b", "blocks-a", "blocks-b"},
+                     "down-direction", "down-partial", "training", "retraining", "prefix", "logical-a", "logical-b", "wire-a", "wire-b", "blocks-a", "blocks-b"},
                     {"help", "end-down"});
     if (options.has("help") || !options.positional().empty()) return usage();
     if (!scrambler_self_check()) {
@@ -64,6 +64,15 @@ int main(int argc, char** argv) {
     settings.retraining_given = options.has("retraining");
     settings.retraining = options.number("retraining", settings.training);
     settings.end_down = options.has("end-down");
+    if (options.has("down-partial")) {
+      const std::string text = options.text("down-partial");
+      const size_t colon = text.find(':');
+      settings.partial_kind = text.substr(0, colon);
+      if (colon == std::string::npos || (settings.partial_kind != "ts1" && settings.partial_kind != "eios" &&
+                                         settings.partial_kind != "dllp"))
+        throw FileError("--down-partial takes ts1, eios or dllp, a colon and a length");
+      settings.partial_length = uint32_t(parse_number(text.substr(colon + 1)));
+    }
     const std::string direction = options.text("down-direction", "A");
     if (direction == "A") settings.down_direction = 0;
     else if (direction == "B") settings.down_direction = 1;

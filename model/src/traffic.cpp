@@ -207,6 +207,44 @@ class Traffic {
     ++out_.ordered_sets;
   }
 
+  // TS1 of a link in Polling, with PAD link and lane numbers
+  void pad_training_set() {
+    static const uint16_t fixed[6] = {SYM_COM, SYM_PAD, SYM_PAD, 0x20, 0x02, 0x00};
+    for (int s = 0; s < 16; ++s) {
+      const uint16_t symbol = s < 6 ? fixed[s] : 0x4A;
+      symbol_time({symbol, symbol, symbol, symbol});
+    }
+    count_busy(16);
+    ++out_.ordered_sets;
+  }
+
+  // The first symbol times of a TS1 with link number 3, an EIOS or an Ack DLLP, which a link-down cuts
+  void partial_element(const std::string& kind, uint32_t length) {
+    std::vector<SymbolTime> whole;
+    if (kind == "ts1") {
+      static const uint16_t fixed[6] = {SYM_COM, 0x03, 0x00, 0x20, 0x02, 0x00};
+      for (int s = 0; s < 16; ++s) {
+        SymbolTime line;
+        for (int l = 0; l < 4; ++l) line[size_t(l)] = s == 2 ? uint16_t(l) : s < 6 ? fixed[s] : 0x4A;
+        whole.push_back(line);
+      }
+    } else if (kind == "eios") {
+      whole.push_back({SYM_COM, SYM_COM, SYM_COM, SYM_COM});
+      for (int i = 0; i < 3; ++i) whole.push_back({SYM_IDL, SYM_IDL, SYM_IDL, SYM_IDL});
+    } else {
+      const uint32_t word = ack_word(DLLP_ACK, ack_sequence);
+      const uint8_t bytes[4] = {uint8_t(word >> 24), uint8_t(word >> 16), uint8_t(word >> 8), uint8_t(word)};
+      const uint16_t crc = crc16(bytes, 4);
+      whole.push_back({SYM_SDP, bytes[0], bytes[1], bytes[2]});
+      whole.push_back({bytes[3], uint16_t(crc & 0xFF), uint16_t(crc >> 8), SYM_END});
+    }
+    if (length == 0 || length >= whole.size()) throw FileError("a partial " + kind + " takes 1 to " +
+                                                               std::to_string(whole.size() - 1) + " symbol times");
+    for (uint32_t i = 0; i < length; ++i) symbol_time(whole[i]);
+    count_busy(length);
+    ++out_.errors;
+  }
+
   void short_set(uint16_t second) {
     symbol_time({SYM_COM, SYM_COM, SYM_COM, SYM_COM});
     for (int i = 0; i < 3; ++i) symbol_time({second, second, second, second});
@@ -581,6 +619,10 @@ Step mix_step(const std::string& mix, int direction) {
       if (++group % 100 == 0) t.junk();
     };
 
+  // Direction A trains as a link in Polling, with TS1s back to back, while B idles
+  if (mix == "ts1_pad" && direction == 0) return [](Traffic& t) { t.pad_training_set(); };
+  if (mix == "ts1_pad") return [](Traffic& t) { t.idle(1); };
+
   if (mix == "all_kinds") return [](Traffic& t) { every_kind(t); };
 
   if (mix == "idle") return [](Traffic& t) { t.idle(1); };
@@ -712,10 +754,21 @@ void build_outputs(GeneratedDirection& out, const std::vector<Segment>& segments
         line.symbols[k] = out.logical[segment.first_line + size_t(start - segment.start_time) + size_t(k)].symbols;
       out.blocks.push_back(line);
     }
+    // Complete a partial last block with logical idle, as the receive path's flush does
+    uint64_t blocks_end = segment_end;
+    const uint64_t left = (segment_end - segment.block_start_time) % SYMBOL_TIMES_PER_BLOCK;
+    if (segment.down_length && left) {
+      BlockLine line;
+      line.stamp = stamp_offset + segment_end - left;
+      for (uint64_t k = 0; k < left; ++k)
+        line.symbols[k] = out.logical[segment.first_line + size_t(segment_end - left - segment.start_time + k)].symbols;
+      out.blocks.push_back(line);
+      blocks_end = segment_end - left + SYMBOL_TIMES_PER_BLOCK;
+    }
     if (segment.down_length) {
       BlockLine line;
       line.kind = BlockLine::DOWN;
-      line.stamp = stamp_offset + segment_end;
+      line.stamp = stamp_offset + blocks_end;
       line.cause = LINK_DOWN_CAUSE;
       out.blocks.push_back(line);
     }
@@ -729,7 +782,7 @@ const std::vector<std::string>& mix_names() {
                                                  "mw256_65",      "max_tlp",   "errors",     "short",
                                                  "dllp_distinct", "dllp_alt_idle", "tlp_ack", "junk_dllp",
                                                  "all_kinds",     "watermark_edges", "initfc1_stuck", "cut_end",
-                                                 "densest",       "tlp_ack_one"};
+                                                 "densest",       "tlp_ack_one", "ts1_pad"};
   return names;
 }
 
@@ -768,12 +821,19 @@ void generate(const GeneratorSettings& settings, GeneratedDirection out[2]) {
     while (traffic.time < settings.symbol_times + traffic_start) {
       traffic.maybe_skp();
 
-      // Take the link down after an EIOS, padded to a whole block
+      // Take the link down after an EIOS, padded to a whole block, or in the middle of an element
       if (goes_down && next_down < downs.size() && traffic.time >= downs[next_down] + traffic_start) {
         ++next_down;
-        traffic.short_set(SYM_IDL);
-        const uint64_t into_block = (traffic.time - segments.back().block_start_time) % SYMBOL_TIMES_PER_BLOCK;
-        if (into_block) traffic.idle(SYMBOL_TIMES_PER_BLOCK - into_block);
+        if (settings.partial_kind.empty()) {
+          traffic.short_set(SYM_IDL);
+          const uint64_t into_block = (traffic.time - segments.back().block_start_time) % SYMBOL_TIMES_PER_BLOCK;
+          if (into_block) traffic.idle(SYMBOL_TIMES_PER_BLOCK - into_block);
+        } else {
+          traffic.quiet(20);
+          traffic.dllp(ack_word(DLLP_ACK, traffic.ack_sequence));
+          traffic.ack_sequence = (traffic.ack_sequence + 1) & 0xFFF;
+          traffic.partial_element(settings.partial_kind, settings.partial_length);
+        }
         segments.back().end_line = result.logical.size();
         segments.back().down_length = settings.down_length;
         traffic.down(settings.down_length);

@@ -24,6 +24,8 @@ struct GeneratorSettings {
   uint64_t retraining = 0;  // after each link-up, training when not given
   bool end_down = false;     // the last link-down ends the stream of each direction that goes down
   int down_direction = 0;  // 0 A, 1 B, 2 both
+  std::string partial_kind;  // ts1, eios or dllp cut by each link-down, none when empty
+  uint32_t partial_length = 0;
 };
 
 struct GeneratedDirection {
