@@ -9,6 +9,7 @@ ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 OUT=$ROOT/build/top
 CASES=$ROOT/tests/cases/top/cases.txt
 JOBS=${JOBS:-12}
+BUILD_JOBS=${BUILD_JOBS:-7}
 SIM_TIMEOUT=${SIM_TIMEOUT:-420}
 
 cd "$ROOT" || exit 1
@@ -62,22 +63,47 @@ status=$?
 record "model tools build" $status
 BIN=$OUT/model/bin
 
+# Read the case list
+names=()
+declare -A settings
+while IFS='|' read -r name build gen cut plusargs figure_options; do
+  case "$name" in "#"*) continue ;; esac
+  name=$(echo "$name" | xargs)
+  [ -z "$name" ] && continue
+  if [ $# -gt 0 ] && [[ " $* " != *" $name "* ]]; then
+    continue
+  fi
+  names+=("$name")
+  settings[$name]="$(echo "$build" | xargs)|$(echo "$gen" | xargs)|$(echo "$cut" | xargs)|$(echo "$plusargs" | xargs)|$(echo "$figure_options" | xargs)"
+done < "$CASES"
+record "case list read, ${#names[@]} cases" $([ ${#names[@]} -gt 0 ]; echo $?)
+
 # Build the testbench: full staging, and a small staging for the burst case
 build() {
   local name=$1
   shift
-  verilator --binary --timing -j 7 --timescale 1ns/1fs -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+  verilator --binary --timing -j "$BUILD_JOBS" --timescale 1ns/1fs -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
     --top-module tb_top -CFLAGS -O1 -Mdir "$OUT/obj_$name" -o tb_top "$@" $RTL $MODELS tests/top/tb_top.sv \
     > "$OUT/build_$name.log" 2>&1 || { grep "%Error" "$OUT/build_$name.log" | head -20; return 1; }
 }
 
-echo "run.sh: building the testbench"
-build default & default_job=$!
-build staging -GSTAGING_ROWS=192 & staging_job=$!
-wait $default_job
-record "verilator build, 3,072 staging rows" $?
-wait $staging_job
-record "verilator build, 192 staging rows" $?
+# Build only the images that the chosen cases use
+wanted_builds=$(for name in "${names[@]}"; do echo "${settings[$name]%%|*}"; done | sort -u | tr '\n' ' ')
+echo "run.sh: building the testbench ($wanted_builds)"
+if [[ " $wanted_builds " == *" default "* ]]; then
+  build default & default_job=$!
+fi
+if [[ " $wanted_builds " == *" staging "* ]]; then
+  build staging -GSTAGING_ROWS=192 & staging_job=$!
+fi
+if [[ " $wanted_builds " == *" default "* ]]; then
+  wait $default_job
+  record "verilator build, 3,072 staging rows" $?
+fi
+if [[ " $wanted_builds " == *" staging "* ]]; then
+  wait $staging_job
+  record "verilator build, 192 staging rows" $?
+fi
 
 # Find error and warning messages of the RTL in a simulation log
 rtl_messages() {
@@ -205,8 +231,10 @@ run_case() {
   local length
   length=$(sed -n "s/^\[$name\] TRACE_LENGTH \([0-9]*\) words.*/\1/p" "$dir/sim.log")
   if [ -s "$dir/trace.txt" ]; then
+    local registers=""
+    [ -s "$dir/registers.txt" ] && registers="--registers $dir/registers.txt"
     python3 tests/top/top_check.py figures --trace "$dir/trace.txt" ${length:+--trace-length $length} \
-      --blocks-a "$dir/model_a.txt" --blocks-b "$dir/model_b.txt" $figure_options > "$dir/figures.log" 2>&1
+      --blocks-a "$dir/model_a.txt" --blocks-b "$dir/model_b.txt" $registers $figure_options > "$dir/figures.log" 2>&1
     local figure_status=$?
     grep "^figures: [a-z0-9]" "$dir/figures.log" | grep -v "pass:" | sed "s/^/[$name] /"
     grep "FAIL" "$dir/figures.log" | sed "s/^/[$name] /"
@@ -221,21 +249,6 @@ run_case() {
   echo "[$name] $((SECONDS - started)) s, $failures failed steps"
   echo $failures > "$OUT/result_$name"
 }
-
-# Read the case list
-names=()
-declare -A settings
-while IFS='|' read -r name build gen cut plusargs figure_options; do
-  case "$name" in "#"*) continue ;; esac
-  name=$(echo "$name" | xargs)
-  [ -z "$name" ] && continue
-  if [ $# -gt 0 ] && [[ " $* " != *" $name "* ]]; then
-    continue
-  fi
-  names+=("$name")
-  settings[$name]="$(echo "$build" | xargs)|$(echo "$gen" | xargs)|$(echo "$cut" | xargs)|$(echo "$plusargs" | xargs)|$(echo "$figure_options" | xargs)"
-done < "$CASES"
-record "case list read, ${#names[@]} cases" $([ ${#names[@]} -gt 0 ]; echo $?)
 
 # Run the cases in parallel
 running=0
