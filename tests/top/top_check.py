@@ -720,6 +720,12 @@ def figures(args):
         densest_blocks(tally, records, args.blocks_a, args.expect_densest)
     if args.expect_flaps:
         link_flaps(tally, records, args.expect_flaps)
+    if args.expect_pad_ts1:
+        pad_ts1_runs(tally, records, args.blocks_a, args.expect_pad_ts1)
+    if args.expect_flush_junk:
+        direction, sent = args.expect_flush_junk.split(":")
+        flush_junk(tally, records, args.registers, args.blocks_a if direction == "A" else args.blocks_b, "AB".index(direction),
+                   int(sent))
     if args.expect_gaps:
         tally.check(gap_records[0] > 0 and gap_records[1] > 0, "gap records on both directions")
     if args.expect_no_gaps:
@@ -888,6 +894,95 @@ def link_flaps(tally, records, least):
     tally.check(alternate and flaps >= least and not downs_b,
                 "A link records alternate (%s), %d link-downs followed by a link-up, at least %d, B %d link-downs"
                 % ("".join("DU"[kind - 9] for kind in kinds), flaps, least, len(downs_b)))
+
+
+PAD_TS1_WORDS = [0xBCF7F720, 0x02004A4A, 0x4A4A4A4A, 0x4A4A4A4A, 0x0000E000]
+
+
+# Every A set with PAD link and lane numbers is a TS1 record with the content as sent, and back-to-back sets
+# share one record up to RUN_LIMIT. The runs are found from the COM and PAD symbols of the blocks, which
+# the descrambler never changes, so a wrong descrambler cannot move the expectation with the trace.
+def pad_ts1_runs(tally, records, blocks_a, least):
+    if not blocks_a:
+        tally.check(False, "A block file given")
+        return
+    sequence, _ = scan_elements(read_blocks(blocks_a))
+    window = window_of(records)
+    t0, t1 = window if window else (0, 0)
+    starts = [n for n, item in enumerate(sequence[:-2]) if item is not None and item[1][0] == SYMBOL_COM
+              and sequence[n + 1] is not None and sequence[n + 1][1][0] == SYMBOL_PAD
+              and sequence[n + 2] is not None and sequence[n + 2][1][0] == SYMBOL_PAD]
+    runs = []
+    for n in starts:
+        if runs and n == runs[-1][0] + 16 * runs[-1][1] and 16 * runs[-1][1] < RUN_LIMIT \
+                and None not in sequence[runs[-1][0]:n]:
+            runs[-1][1] += 1
+        else:
+            runs.append([n, 1])
+    expected = [(sequence[n][0], count) for n, count in runs if t0 <= sequence[n][0] < t1]
+
+    # Take A's ordered-set records whose symbol 1 is PAD
+    mine = [record for record in direction_records(records, 0) if kind_of(record) == 3 and len(record) == 8
+            and (record[3] >> 16) & 0xFF == 0xF7 and record[7] & 0x4000]
+    wrong = [record for record in mine if record[0] & 0xF != 1 or record[3:8] != PAD_TS1_WORDS]
+    for record in wrong[:2]:
+        print("figures: A set at %012x kind %d, symbols %s, K flags %04x" % (
+            stamp_of(record), record[0] & 0xF, " ".join("%08x" % word for word in record[3:7]), record[7] & 0xFFFF))
+    tally.check(mine and not wrong, "A sets with PAD link and lane numbers recorded as TS1, symbols bc f7 f7 20 02 00 "
+                "and ten 4a, K flags e000: %d records, %d other" % (len(mine), len(wrong)))
+    found = [(stamp_of(record), (record[2] >> 16) & 0x1FFF) for record in mine]
+    missing = sorted(set(expected) - set(found))
+    extra = sorted(set(found) - set(expected))
+    print("figures: A %d PAD TS1 sets in the window in %d runs, %d records in the trace covering %d sets"
+          % (sum(count for _, count in expected), len(expected), len(found), sum(count for _, count in found)))
+    tally.check(not missing and not extra and len(expected) >= least,
+                "A back-to-back PAD TS1 sets counted in one record each run: %d runs expected, at least %d%s"
+                % (len(expected), least, "" if not missing and not extra else ", missing %s, unexpected %s" % (
+                    " ".join("%x:%d" % item for item in missing[:3]), " ".join("%x:%d" % item for item in extra[:3]))))
+
+
+# The junk symbol times of the element that a flush cuts: FRAMING_ERRORS counts each one and the flush logs
+# them as one code-3 entry with the COM's stamp and their count, just ahead of the link-down's entry. The
+# junk of a partial set at each link-up, before the first COM, is counted apart.
+def flush_junk(tally, records, registers_path, blocks_path, direction, sent):
+    name = "AB"[direction]
+    if not registers_path or not blocks_path:
+        tally.check(False, "%s registers and block file given" % name)
+        return
+    entries = read_blocks(blocks_path)
+    sequence, found = scan_elements(entries)
+    downs = set(number for number, entry in enumerate(entries) if entry[0] == "D")
+    cut = [item for item in found if item[0] == "junk" and item[4] in downs]
+    if not cut:
+        tally.check(False, "%s has junk symbol times cut by a flush" % name)
+        return
+    flush = cut[0][4]
+    junk = [item for item in cut if item[4] == flush]
+    padding = len(junk) - sent
+    print("figures: %s flush cuts an element at %012x: %d symbol times sent and %d of padding"
+          % (name, junk[0][1], sent, padding))
+    tally.check(0 <= padding <= 4 and all(sequence[item[3]][1] == (0, 0, 0, 0) for item in junk[sent:]),
+                "%s element cut by the flush is %d symbol times as sent, and the rest logical idle (%d)"
+                % (name, sent, padding))
+    counters, log = {}, []
+    with open(registers_path) as handle:
+        for line in handle:
+            fields = line.split()
+            if len(fields) == 6 and fields[0] == name and fields[1] == "log":
+                log.append((int(fields[3], 16), int(fields[4], 16), int(fields[5])))
+            elif len(fields) == 3 and fields[0] == name and fields[1].isdigit():
+                counters[int(fields[1])] = int(fields[2])
+    window = window_of(records)
+    t0, t1 = window if window else (0, 0)
+    others = sum(1 for item in found if item[0] == "junk" and item not in junk and t0 <= item[1] < t1)
+    tally.check(window is not None and counters.get(7) == others + len(junk),
+                "%s FRAMING_ERRORS reads %s, %d junk symbol times elsewhere in the window and one for each of the "
+                "%d at the flush" % (name, counters.get(7), others, len(junk)))
+    wanted = (3, junk[0][1], min(len(junk), 15))
+    place = log.index(wanted) if wanted in log else None
+    tally.check(place is not None and place + 1 < len(log) and log[place + 1][0] == 5,
+                "%s error log holds code 3 at %012x with count %d just ahead of the link-down's code 5 entry "
+                "(log %s)" % (name, wanted[1], wanted[2], " ".join("%x:%012x:%d" % entry for entry in log[:6])))
 
 
 def kinds_present(records):
@@ -1119,6 +1214,12 @@ def main():
     command.add_argument("--expect-densest", type=int, metavar="N",
                          help="at least N blocks of the densest stream in phase on A")
     command.add_argument("--expect-flaps", type=int, metavar="N", help="at least N link flaps on A")
+    command.add_argument("--expect-pad-ts1", type=int, metavar="N",
+                         help="A's TS1 sets with PAD link numbers recorded as sent, in at least N runs")
+    command.add_argument("--expect-flush-junk", metavar="DIRECTION:N",
+                         help="the first flush on the direction cuts an element of N symbol times, each counted "
+                              "and logged as junk")
+    command.add_argument("--registers")
     command.add_argument("--blocks-a")
     command.add_argument("--blocks-b")
 
