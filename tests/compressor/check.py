@@ -174,8 +174,10 @@ def field_problems(record, item):
     return problems
 
 
-def check_expectations(case, seen):
+def check_expectations(case, seen, stats, log_lines):
     results = []
+    logged = [(int(code), int(stamp, 16)) for code, stamp in
+              (line.split()[3:6:2] for line in log_lines if line.startswith("error log: code"))]
     gaps = [record for record in seen if record.type == GAP]
     for item in case["expects"]:
         what = item["what"]
@@ -220,6 +222,25 @@ def check_expectations(case, seen):
             low, high = int(item["min"]), int(item["max"])
             results.append((f"expect first_gap {label}", [] if position is not None and low <= position <= high
                             else [f"first gap at record {position}"]))
+        elif what == "framing":
+            have = stats.get("counter_7")
+            results.append((f"expect framing {label}", [] if have == int(item["count"])
+                            else [f"FRAMING_ERRORS counted {have}"]))
+        elif what == "log":
+            problems = []
+            if "entries" in item and len(logged) != int(item["entries"]):
+                problems.append(f"{len(logged)} entries written")
+            if "entry" in item:
+                index = int(item["entry"])
+                if index >= len(logged):
+                    problems.append(f"only {len(logged)} entries written")
+                else:
+                    code, stamp = logged[index]
+                    if "code" in item and code != int(item["code"]):
+                        problems.append(f"code {code}, expected {int(item['code'])}")
+                    if "stamp" in item and stamp != int(item["stamp"]):
+                        problems.append(f"stamp {stamp:012x}, expected {int(item['stamp']):012x}")
+            results.append((f"expect log {label}", problems))
         else:
             results.append((f"expect {what}", [f"unknown expectation {what}"]))
     return results
@@ -387,7 +408,7 @@ def main():
         results.append(("records equal the model", compare_exact(seen, model)))
     elif compare == "gaps":
         results.append(("records equal the model with exact gaps", compare_gaps(seen, model)))
-    results += check_expectations(case, seen)
+    results += check_expectations(case, seen, stats, log_lines)
     if case.get("tlps"):
         results.append(("TLP bodies and truncation", check_tlps(case, seen)))
     if stats:
