@@ -6,7 +6,7 @@ import random
 import sys
 import zlib
 
-COM, STP, SDP, END, SKP, IDL = 0x1BC, 0x1FB, 0x15C, 0x1FD, 0x11C, 0x17C
+COM, STP, SDP, END, SKP, IDL, PAD = 0x1BC, 0x1FB, 0x15C, 0x1FD, 0x11C, 0x17C, 0x1F7
 LANES = 4
 SCRAMBLE_VECTOR = [0xFF, 0x17, 0xC0, 0x14, 0xB2, 0xE7, 0x02, 0x82,
                    0x72, 0x6E, 0x28, 0xA6, 0xBE, 0x6D, 0xBF, 0x8D]
@@ -41,7 +41,7 @@ class LaneScrambler:
             return symbol
         key, self.state = lfsr_byte(self.state)
         keep = is_k or self.after_com or self.ts_remaining > 0
-        if not is_k and self.after_com:
+        if (not is_k or symbol == PAD) and self.after_com:
             self.ts_remaining = 15
         if self.ts_remaining > 0:
             self.ts_remaining -= 1
@@ -87,6 +87,11 @@ def ts1(nfts):
     return times
 
 
+# TS1 of a link in Polling, with PAD link and lane numbers
+def pad_ts1():
+    return ordered_set(COM, [PAD, PAD, 0x020, 0x002, 0x000] + [0x04A] * 10)
+
+
 def skp_set():
     return ordered_set(COM, [SKP, SKP, SKP])
 
@@ -115,13 +120,15 @@ def eios():
     return ordered_set(COM, [IDL, IDL, IDL])
 
 
-def segment(rng, training, traffic, start_nfts, sequence, skp_run):
+def segment(rng, training, traffic, start_nfts, sequence, skp_run, pad_sets=0):
     times = []
     for index in range(training):
         times += ts1(start_nfts + index)
         if index % 8 == 7:
             times += skp_set()
-    while len(times) < training * 16 + traffic:
+    for index in range(pad_sets):
+        times += pad_ts1()
+    while len(times) < training * 16 + pad_sets * 16 + traffic:
         choice = rng.random()
         if choice < 0.35:
             times += tlp(rng, sequence)
@@ -174,6 +181,8 @@ def main():
     parser.add_argument("--last-traffic", type=int, help="traffic of the last segment, if not --traffic")
     parser.add_argument("--down", type=int, default=2500, help="clock stop in symbol times")
     parser.add_argument("--skp-run", type=int, default=1, help="SKP ordered sets sent back to back in traffic")
+    parser.add_argument("--pad-sets", type=int, default=0,
+                        help="TS1s with PAD link and lane numbers sent back to back after the training")
     parser.add_argument("--delays", default="3,4,5,6", help="lane delays in symbol times")
     parser.add_argument("--logical", required=True)
     parser.add_argument("--wire", action="append", default=[], help="path:delays, repeatable")
@@ -190,7 +199,7 @@ def main():
         traffic = args.traffic
         if index + 1 == args.segments and args.last_traffic is not None:
             traffic = args.last_traffic
-        times, sequence = segment(rng, args.training, traffic, 16 * index, sequence, args.skp_run)
+        times, sequence = segment(rng, args.training, traffic, 16 * index, sequence, args.skp_run, args.pad_sets)
 
         # End with an electrical idle ordered set before a clock stop
         if index + 1 < args.segments:

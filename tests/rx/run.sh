@@ -51,6 +51,8 @@ regenerate() {
     --wire "$OUT/cases/wire_realign_a.txt:3,4,5,6" --wire "$OUT/cases/wire_realign_b.txt:3,2,1,0" &&
   python3 tests/rx/make_case.py --seed 3 --traffic 3000 --skp-run 6 --logical "$OUT/cases/logical_skprun.txt" \
     --wire "$OUT/cases/wire_skprun_a.txt:0,2,4,6" --wire "$OUT/cases/wire_skprun_b.txt:6,1,7,2" &&
+  python3 tests/rx/make_case.py --seed 4 --traffic 1200 --pad-sets 40 --logical "$OUT/cases/logical_pad.txt" \
+    --wire "$OUT/cases/wire_pad_a.txt:3,4,5,6" --wire "$OUT/cases/wire_pad_b.txt:3,2,1,0" &&
   for file in "$OUT"/cases/*.txt; do
     cmp "$file" "$CASES/$(basename "$file")" || return 1
   done
@@ -149,10 +151,15 @@ for simulator in $SIMULATORS; do
     +slip_at_b="$(stop_symbol wire_stop_b.txt)" +slip_bits_b=-1
   step "$simulator clock-stop case blocks" check_case "$simulator" stop
 
+  # Send TS1s with PAD link and lane numbers back to back after the training,
+  # whose bodies must come through as sent
+  step "$simulator PAD training set case simulation" run_case "$simulator" pad 0 1200 +check_content=1
+  step "$simulator PAD training set case blocks" check_case "$simulator" pad
+
   # Run the long cases in Verilator alone. They simulate 130 to 550 us, which
   # takes Icarus 4 to 20 minutes.
   if [ "$simulator" = icarus ]; then
-    echo "run.sh: icarus runs the skew, back-to-back SKP and clock-stop cases only, the wrong bit position," \
+    echo "run.sh: icarus runs the skew, back-to-back SKP, clock-stop and PAD training set cases only, the wrong bit position," \
       "word boundary slip and both realignment cases run in verilator only"
     continue
   fi
