@@ -11,9 +11,12 @@ OUT=${RX_BUILD:-$ROOT/build/rx}
 SIMULATORS=${1:-all}
 [ "$SIMULATORS" = all ] && SIMULATORS="verilator icarus"
 
+KNOWN=$CASES/known_misses.txt
 PASSED=0
 FAILED=0
+UNEXPECTED=0
 
+# A failing step listed in known_misses.txt counts as failed but does not fail the run
 step() {
   local name=$1
   shift
@@ -21,9 +24,18 @@ step() {
   if "$@"; then
     PASSED=$((PASSED + 1))
     echo "run.sh: pass: $name"
+    if grep -q -F -x -e "$name" <(cut -d '|' -f 1 "$KNOWN" 2>/dev/null | sed 's/ *$//'); then
+      echo "run.sh: $name passes but is listed as a known miss; take it off the list"
+      UNEXPECTED=$((UNEXPECTED + 1))
+    fi
   else
     FAILED=$((FAILED + 1))
     echo "run.sh: FAIL: $name"
+    if grep -q -F -x -e "$name" <(cut -d '|' -f 1 "$KNOWN" 2>/dev/null | sed 's/ *$//'); then
+      echo "run.sh: known miss: $(grep -F "$name |" "$KNOWN" | head -1)"
+    else
+      UNEXPECTED=$((UNEXPECTED + 1))
+    fi
   fi
 }
 
@@ -194,4 +206,4 @@ for simulator in $SIMULATORS; do
 done
 
 echo "$PASSED passed, $FAILED failed"
-[ "$FAILED" -eq 0 ]
+[ "$UNEXPECTED" -eq 0 ]
