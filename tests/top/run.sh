@@ -355,7 +355,8 @@ self_test
 record "checks pass good inputs and reject a changed stamp, a changed symbol, a changed counter and an RTL error message" $?
 
 # Each case's own placement check fails once its input is spoiled: B's records removed, one InitFC1 word
-# changed, A's cut TLP records removed, every STP taken out of A's blocks, A's last link-up removed
+# changed, A's cut TLP records removed, every STP taken out of A's blocks, A's last link-up removed, A's PAD
+# TS1 records made unknown sets, B's junk log entries removed
 figures_self_test() {
   local bad=$OUT/self_test status=0 name what phrase
   while read -r name what phrase; do
@@ -366,14 +367,17 @@ figures_self_test() {
     local dir=$OUT/cases/$name blocks_a=$OUT/cases/$name/model_a.txt figure_options
     figure_options=${settings[$name]##*|}
     if ! python3 tests/top/top_check.py spoil --what "$what" --trace "$dir/trace.txt" --out "$bad/${name}_trace.txt" \
-        --blocks "$dir/model_a.txt" --out-blocks "$bad/${name}_a.txt" > "$bad/${name}_spoil.log" 2>&1; then
+        --blocks "$dir/model_a.txt" --out-blocks "$bad/${name}_a.txt" --registers "$dir/registers.txt" \
+        --out-registers "$bad/${name}_registers.txt" > "$bad/${name}_spoil.log" 2>&1; then
       echo "run.sh: $name: the input could not be spoiled ($what)"
       status=1
       continue
     fi
     [ "$what" = blocks ] && blocks_a=$bad/${name}_a.txt
+    local registers=$dir/registers.txt
+    [ "$what" = flush-entry ] && registers=$bad/${name}_registers.txt
     python3 tests/top/top_check.py figures --trace "$bad/${name}_trace.txt" --blocks-a "$blocks_a" \
-      --blocks-b "$dir/model_b.txt" $figure_options > "$bad/${name}_figures.log" 2>&1
+      --blocks-b "$dir/model_b.txt" --registers "$registers" $figure_options > "$bad/${name}_figures.log" 2>&1
     if [ $? -ne 0 ] && grep "FAIL" "$bad/${name}_figures.log" | grep -q "$phrase"; then
       echo "run.sh: $name expectations fail on the spoiled input ($what)"
     else
@@ -386,6 +390,8 @@ fc_init dllp-word in rotation
 cut_end drop-cut cut by the next block
 densest blocks densest stream in phase
 flaps_sdram drop-up link records alternate
+pad_ts1 os-kind recorded as TS1
+flush_junk flush-entry just ahead of the link-down
 EOF
   return $status
 }

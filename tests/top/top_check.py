@@ -1160,6 +1160,22 @@ def spoil(args):
             done += 1
             continue
         kept.append(record)
+    if args.what == "os-kind":
+        # Record every A set with a PAD link number as an unknown set
+        for i, record in enumerate(kept):
+            if record[0] and not (record[0] >> 27) & 1 and kind_of(record) == 3 and len(record) == 8 \
+                    and (record[3] >> 16) & 0xFF == 0xF7:
+                kept[i] = [record[0] & ~0xF | 6] + record[1:]
+                done += 1
+    if args.what == "flush-entry":
+        # Take the log entries of junk out of B's error log, keeping the link-down entries
+        with open(args.registers) as handle, open(args.out_registers, "w") as out:
+            for line in handle:
+                fields = line.split()
+                if len(fields) == 6 and fields[0] == "B" and fields[1] == "log" and int(fields[3], 16) == 3:
+                    done += 1
+                    continue
+                out.write(line)
     if args.what == "drop-up":
         ups = [i for i, record in enumerate(kept) if record[0] and not (record[0] >> 27) & 1 and kind_of(record) == 10]
         if ups:
@@ -1250,11 +1266,14 @@ def main():
     command.add_argument("--bad-blocks", required=True)
 
     command = commands.add_parser("spoil")
-    command.add_argument("--what", choices=("no-b", "dllp-word", "drop-cut", "drop-up", "blocks"), required=True)
+    command.add_argument("--what", choices=("no-b", "dllp-word", "drop-cut", "drop-up", "blocks", "os-kind",
+                                            "flush-entry"), required=True)
     command.add_argument("--trace", required=True)
     command.add_argument("--out", required=True)
     command.add_argument("--blocks")
     command.add_argument("--out-blocks")
+    command.add_argument("--registers")
+    command.add_argument("--out-registers")
 
     args = parser.parse_args()
     return {"prepare": prepare, "logical": logical, "figures": figures, "counters": counters, "cut": cut,
