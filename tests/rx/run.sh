@@ -87,7 +87,7 @@ lint_core() {
 }
 
 build_verilator() {
-  verilator --binary --timing -j 0 --timescale 1ns/1fs -Wno-fatal --top-module tb_rx \
+  verilator --binary --timing -j "${BUILD_JOBS:-0}" --timescale 1ns/1fs -Wno-fatal --top-module tb_rx \
     -Mdir "$OUT/verilator" -o tb_rx $MODELS $RTL tests/rx/tb_rx.sv > "$OUT/verilator_build.log" 2>&1 ||
     { tail -20 "$OUT/verilator_build.log"; return 1; }
 }
