@@ -216,7 +216,7 @@ module tb_rx;
           symbol = block[48 + 36*k + 9*l +: 9];
           if (symbol == 9'h1BC) coms++;
           check(!symbol[8] || symbol == 9'h1BC || symbol == 9'h11C || symbol == 9'h1FB ||
-                symbol == 9'h15C || symbol == 9'h1FD || symbol == 9'h17C,
+                symbol == 9'h15C || symbol == 9'h1FD || symbol == 9'h17C || symbol == 9'h1F7,
                 $sformatf("%s K symbol %03h known", NAME, symbol));
         end
         check(coms == 0 || coms == 4, $sformatf("%s COM on %0d lanes of a symbol time", NAME, coms));
