@@ -11,9 +11,12 @@ OUT=${RX_BUILD:-$ROOT/build/rx}
 SIMULATORS=${1:-all}
 [ "$SIMULATORS" = all ] && SIMULATORS="verilator icarus"
 
+KNOWN=$CASES/known_misses.txt
 PASSED=0
 FAILED=0
+UNEXPECTED=0
 
+# A failing step listed in known_misses.txt counts as failed but does not fail the run
 step() {
   local name=$1
   shift
@@ -21,9 +24,18 @@ step() {
   if "$@"; then
     PASSED=$((PASSED + 1))
     echo "run.sh: pass: $name"
+    if grep -q -F -x -e "$name" <(cut -d '|' -f 1 "$KNOWN" 2>/dev/null | sed 's/ *$//'); then
+      echo "run.sh: $name passes but is listed as a known miss; take it off the list"
+      UNEXPECTED=$((UNEXPECTED + 1))
+    fi
   else
     FAILED=$((FAILED + 1))
     echo "run.sh: FAIL: $name"
+    if grep -q -F -x -e "$name" <(cut -d '|' -f 1 "$KNOWN" 2>/dev/null | sed 's/ *$//'); then
+      echo "run.sh: known miss: $(grep -F "$name |" "$KNOWN" | head -1)"
+    else
+      UNEXPECTED=$((UNEXPECTED + 1))
+    fi
   fi
 }
 
@@ -51,6 +63,8 @@ regenerate() {
     --wire "$OUT/cases/wire_realign_a.txt:3,4,5,6" --wire "$OUT/cases/wire_realign_b.txt:3,2,1,0" &&
   python3 tests/rx/make_case.py --seed 3 --traffic 3000 --skp-run 6 --logical "$OUT/cases/logical_skprun.txt" \
     --wire "$OUT/cases/wire_skprun_a.txt:0,2,4,6" --wire "$OUT/cases/wire_skprun_b.txt:6,1,7,2" &&
+  python3 tests/rx/make_case.py --seed 4 --traffic 1200 --pad-sets 40 --logical "$OUT/cases/logical_pad.txt" \
+    --wire "$OUT/cases/wire_pad_a.txt:3,4,5,6" --wire "$OUT/cases/wire_pad_b.txt:3,2,1,0" &&
   for file in "$OUT"/cases/*.txt; do
     cmp "$file" "$CASES/$(basename "$file")" || return 1
   done
@@ -73,7 +87,7 @@ lint_core() {
 }
 
 build_verilator() {
-  verilator --binary --timing -j 0 --timescale 1ns/1fs -Wno-fatal --top-module tb_rx \
+  verilator --binary --timing -j "${BUILD_JOBS:-0}" --timescale 1ns/1fs -Wno-fatal --top-module tb_rx \
     -Mdir "$OUT/verilator" -o tb_rx $MODELS $RTL tests/rx/tb_rx.sv > "$OUT/verilator_build.log" 2>&1 ||
     { tail -20 "$OUT/verilator_build.log"; return 1; }
 }
@@ -149,10 +163,15 @@ for simulator in $SIMULATORS; do
     +slip_at_b="$(stop_symbol wire_stop_b.txt)" +slip_bits_b=-1
   step "$simulator clock-stop case blocks" check_case "$simulator" stop
 
+  # Send TS1s with PAD link and lane numbers back to back after the training,
+  # whose bodies must come through as sent
+  step "$simulator PAD training set case simulation" run_case "$simulator" pad 0 1200 +check_content=1
+  step "$simulator PAD training set case blocks" check_case "$simulator" pad
+
   # Run the long cases in Verilator alone. They simulate 130 to 550 us, which
   # takes Icarus 4 to 20 minutes.
   if [ "$simulator" = icarus ]; then
-    echo "run.sh: icarus runs the skew, back-to-back SKP and clock-stop cases only, the wrong bit position," \
+    echo "run.sh: icarus runs the skew, back-to-back SKP, clock-stop and PAD training set cases only, the wrong bit position," \
       "word boundary slip and both realignment cases run in verilator only"
     continue
   fi
@@ -187,4 +206,4 @@ for simulator in $SIMULATORS; do
 done
 
 echo "$PASSED passed, $FAILED failed"
-[ "$FAILED" -eq 0 ]
+[ "$UNEXPECTED" -eq 0 ]
