@@ -89,7 +89,8 @@ status 2 and read data 0, and a write there changes nothing.
    * - ``01``
      - ``CONTROL``
      - write
-     - bit 0 start, bit 1 stop, bit 2 clear counters (ignored while capturing)
+     - bit 0 start, bit 1 stop, bit 2 clear counters (ignored while ``STATUS``
+       bit 0 or bit 1 is set)
    * - ``02``
      - ``STATUS``
      - read
@@ -109,7 +110,8 @@ status 2 and read data 0, and a write there changes nothing.
    * - ``05``
      - ``TRACE_LENGTH``
      - read
-     - words written by the current or last capture
+     - words written by the current or last capture, up to and including the
+       capture end record and not the padding after it
    * - ``06``
      - ``TIME_LOW``
      - read
@@ -219,13 +221,15 @@ side's flag again, two core cycles after the reset.
      - entries in the 16-entry error log; a write removes the oldest entry
    * - D
      - ``ERROR_LOG_STAMP``
-     - oldest entry's timestamp bits 31..0
+     - oldest entry's timestamp bits 31..0, undefined while
+       ``ERROR_LOG_LEVEL`` reads 0
    * - E
      - ``ERROR_LOG_INFO``
      - oldest entry's error count in bits 27..24 (1 to 15, where 15 stands
        for 15 or more), code in bits 23..16 (1 LCRC error, 2 DLLP CRC error,
        3 framing, 4 oversize, 5 link down, 6 first drop), timestamp bits
-       47..32 in bits 15..0
+       47..32 in bits 15..0; undefined while ``ERROR_LOG_LEVEL`` reads 0,
+       except bits 31..28, which read 0
 
 Counters and error logs cover the capture window ``[T0, T1)``: an element is
 counted when its first symbol time lies in the window, whether its record is
@@ -265,7 +269,7 @@ link-down record. The first drop of a gap belongs to the block in which the
 dropped record closes. The first error of a block is the one with the lowest
 stamp, where the stamp is the first symbol time of the TLP or DLLP, the junk
 symbol time itself, the stamp of the link-down record or the stamp of the gap
-record. On equal stamps a TLP's own error comes before its drop. The entry
+record. On equal stamps an element's own error comes before its drop. The entry
 carries that stamp.
 
 The log keeps the oldest 16 entries and drops later ones until entries are
@@ -466,9 +470,11 @@ Reading from the bridge
   of the command, and RD# follows from the next edge. A byte is taken at every
   edge at which RD# and RXF# are both low. RD# is held low only while the bytes
   in the 8-byte receive buffer, together with those that can still arrive at
-  edges already committed, are fewer than the parser needs. No byte of a later
-  command is therefore read before the current command is answered, and later
-  commands wait in the bridge.
+  edges already committed, are fewer than the parser needs. The parser starts
+  on the next command as soon as the last byte of the current reply is in the
+  image's 8-byte transmit buffer, so the bytes of a later command can be read
+  while up to 8 bytes of earlier replies still wait for TXE#. Bytes beyond the
+  command being parsed wait in the bridge.
 
 Writing to the bridge
   The image drives a byte and WR# low from the same edge. The bridge takes the
@@ -487,10 +493,10 @@ Bus turnaround
   every edge still move bytes.
 
 After a ``DOMAIN_RESET`` write with bit 2 set, the image reads no byte from the
-bridge until the USB reset has taken place. Because the image reads no byte of
-a later command before the reply, you can send commands behind that write
-without waiting for its reply, and the reset loses none of them. They are
-answered after the reset.
+bridge until the USB reset has taken place. Because reading is held from that
+write's reply until the reset, you can send commands behind that write without
+waiting for its reply, and the reset loses none of them. They are answered
+after the reset.
 
 The timing budget at 60 MHz (16.7 ns) uses the assumed bridge figures below. The
 image figures come from the routed design of each release, and the check is not
@@ -528,10 +534,11 @@ document gives the budget with these figures.
 Requests that meet
 ------------------
 
-The host sends one command at a time and every command is answered before the
-next is parsed, so two host commands never overlap and a register write never
-meets a host read of the same register. Later bytes wait in the bridge. The
-cases below are those in which a command meets the capture, the core's own
+The image executes one command at a time and in order, with one reply each,
+so two host commands never overlap and a register write never meets a host
+read of the same register. A later command can be read while earlier replies
+still wait in the transmit buffer, but it is executed only after the reply
+before it is in that buffer. The cases below are those in which a command meets the capture, the core's own
 updates, a reset or a link event. The last column names the test that shows
 each outcome: a top-level case of ``tests/top/run.sh``, or a unit testbench
 (``tests/host/run.sh`` for the host interface and registers,

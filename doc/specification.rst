@@ -488,7 +488,7 @@ record starts with three words:
      - type
    * - 0
      - 27
-     - direction (0 for A, 1 for B)
+     - direction (0 for A, 1 for B), 0 in the capture start and end records
    * - 0
      - 26..16
      - length in words, including these three
@@ -574,7 +574,9 @@ record starts with three words:
      - 5
      - bit 0 trace full, bit 1 stopped by host
      - 0
-     - word 3 records dropped on A, word 4 records dropped on B (packets)
+     - word 3 packets dropped on A in the capture, word 4 packets dropped on B,
+       each the sum of that direction's gap records and equal to its
+       ``DROPPED_PACKETS`` at the end of the drain
 
 Type 0 marks padding after the end of the trace. Reserved bits are written as
 zero. A record's timestamp is the stamp of its first symbol time. The idle field
@@ -853,8 +855,8 @@ Each count gives one room bit, registered once for the whole block:
   ``TRUNCATE``/4 (at most 1,028) is the largest number of body words a TLP can
   keep.
 
-A record is admitted when its stamp lies in the capture window, capture is
-open, and entry room and row room are set. A TLP also needs body room. The
+A record is admitted when its stamp lies in the capture window and entry room
+and row room are set. A TLP also needs body room. The
 content queue has as many entries as the closed-entry queue has rows, and a row
 writes at most one of them, so row room covers it too. Because no admission
 depends on the other records of its block, the drop counts, the pending-gap
@@ -1725,6 +1727,14 @@ timebase are not touched.
 Note that the drain must stay short. A stop of 400 symbol times (1.6 us)
 returns the clock before a drain of 2 us would end, and the blocks that the
 word domain writes after the return would be read as traffic.
+
+The front end is also assumed to keep the clock stopped for at least 1.1 us,
+the pad check's 0.34 us plus the 768 ns after which the sequencer takes the
+input FIFO as empty and holds the word domain. After a shorter stop the word
+domain still runs when the clock returns, and the symbol times that the link
+sends from then on reach the parser ahead of the flush. Words that are not yet
+aligned become junk idle runs ahead of the link-down record, whose stamp then
+follows them, and each of their symbol times counts as a framing error.
 
 The sequencer stamps the event on the lagged timebase when it sees the loss,
 which can lie below the last records of the direction. The link-down record is
