@@ -636,12 +636,19 @@ running at that moment, and a stop once the trace is ready.
        with status 4.
      - top-level ``reset_core``
    * - ``DOMAIN_RESET`` of the USB domain, then a command
-     - The reply is sent, and no further byte is read from the bridge until the
-       reset, 4,096 reference cycles (164 us) later. The command waits in the
-       bridge and is answered once the reset has ended. If the reset does not
-       come within 131,072 bridge clock cycles (2.2 ms), commands are taken
-       again.
-     - top-level ``reset_usb``; host testbench, DOMAIN_RESET of the USB domain
+     - A write with bit 2 set holds reading when it is answered with status 0,
+       and also when it is answered with status 1 although the core was ready
+       as its last byte arrived, because such a write may have reached reset
+       control. A write answered with status 1 because the core was already in
+       reset does not hold reading. The reply is sent, and no further byte is read from the bridge
+       until the reset, 4,096 reference cycles (164 us) later. The command
+       waits in the bridge and is answered once the reset has ended. If the
+       reset does not come within 131,072 bridge clock cycles (2.2 ms), which
+       is the case after a status 1 reply whose write did not take effect,
+       commands are taken again.
+     - top-level ``reset_usb``; host testbench, DOMAIN_RESET of the USB domain;
+       host reset meet bench (``tb_reset_meet``), the write stepped towards a
+       core reset
    * - USB reset during a trace read
      - Only the board reset can cause one, because a ``DOMAIN_RESET`` command
        waits in the bridge until the trace read is answered. The reply stops at
