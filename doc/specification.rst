@@ -1903,8 +1903,11 @@ no register bit, because it is the link-down path above.
    * - SDRAM
      - ``DOMAIN_RESET`` bit 1, core PLL unlocked, board reset
      - Both controllers drive CKE low and CS# high and release DQ. The memory is
-       not refreshed, so its contents are lost. Staging takes no row, so records
-       back up in the record FIFOs and drops become gap records. A flush already
+       not refreshed, so its contents are lost. The SDRAM side's ready reaches
+       the core domain through two core flops, so staging takes no row from
+       the third core cycle after the reset begins. Rows taken in those
+       cycles stay in staging and are skipped when staging resynchronizes.
+       Records back up in the record FIFOs and drops become gap records. A flush already
        sent to the SDRAM side is answered at once, and a later one once the
        SDRAM side is back. A trace read in progress is completed with zero
        words. The core and USB domains carry on, ``STATUS`` bit 4 is clear and
@@ -1917,7 +1920,8 @@ no register bit, because it is the link-down path above.
    * - USB
      - ``DOMAIN_RESET`` bit 2, board reset
      - RD#, WR# and OE# are high, SIWU# is high and the data bus is released.
-       The register crossing is held in reset on both sides. The readback
+       The USB half of the register crossing is held in reset, and the core
+       half drops the reply of an access it has already taken. The readback
        engine is told to abort, and a reply in progress stops at once.
      - No byte is taken from the bridge until the readback engine has emptied
        its FIFO and acknowledged the abort. A command already waiting in the
