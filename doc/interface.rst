@@ -704,9 +704,8 @@ running at that moment, and a stop once the trace is ready.
        order between the write and the reset is free. The register crossing
        never delivers a request twice. Read the register back to learn the
        outcome.
-     - handshake testbench of ``tests/host/run.sh``, a reset of either half
-       with a request in flight, which checks that no request is delivered
-       twice; the whole access is not tested
+     - not tested with the register crossing's four-phase handshake; the host
+       reset meet bench covers a core reset with an access in flight
    * - Trace read when the readback engine does not accept the request
      - Status 4 after 65,536 bridge clock cycles, and no trace bytes.
      - not tested
