@@ -89,7 +89,8 @@ status 2 and read data 0, and a write there changes nothing.
    * - ``01``
      - ``CONTROL``
      - write
-     - bit 0 start, bit 1 stop, bit 2 clear counters (ignored while capturing)
+     - bit 0 start, bit 1 stop, bit 2 clear counters (ignored while ``STATUS``
+       bit 0 or bit 1 is set)
    * - ``02``
      - ``STATUS``
      - read
@@ -109,7 +110,8 @@ status 2 and read data 0, and a write there changes nothing.
    * - ``05``
      - ``TRACE_LENGTH``
      - read
-     - words written by the current or last capture
+     - words written by the current or last capture, up to and including the
+       capture end record and not the padding after it
    * - ``06``
      - ``TIME_LOW``
      - read
@@ -219,13 +221,15 @@ side's flag again, two core cycles after the reset.
      - entries in the 16-entry error log; a write removes the oldest entry
    * - D
      - ``ERROR_LOG_STAMP``
-     - oldest entry's timestamp bits 31..0
+     - oldest entry's timestamp bits 31..0, undefined while
+       ``ERROR_LOG_LEVEL`` reads 0
    * - E
      - ``ERROR_LOG_INFO``
      - oldest entry's error count in bits 27..24 (1 to 15, where 15 stands
        for 15 or more), code in bits 23..16 (1 LCRC error, 2 DLLP CRC error,
        3 framing, 4 oversize, 5 link down, 6 first drop), timestamp bits
-       47..32 in bits 15..0
+       47..32 in bits 15..0; undefined while ``ERROR_LOG_LEVEL`` reads 0,
+       except bits 31..28, which read 0
 
 Counters and error logs cover the capture window ``[T0, T1)``: an element is
 counted when its first symbol time lies in the window, whether its record is
@@ -265,7 +269,7 @@ link-down record. The first drop of a gap belongs to the block in which the
 dropped record closes. The first error of a block is the one with the lowest
 stamp, where the stamp is the first symbol time of the TLP or DLLP, the junk
 symbol time itself, the stamp of the link-down record or the stamp of the gap
-record. On equal stamps a TLP's own error comes before its drop. The entry
+record. On equal stamps an element's own error comes before its drop. The entry
 carries that stamp.
 
 The log keeps the oldest 16 entries and drops later ones until entries are
@@ -466,9 +470,11 @@ Reading from the bridge
   of the command, and RD# follows from the next edge. A byte is taken at every
   edge at which RD# and RXF# are both low. RD# is held low only while the bytes
   in the 8-byte receive buffer, together with those that can still arrive at
-  edges already committed, are fewer than the parser needs. No byte of a later
-  command is therefore read before the current command is answered, and later
-  commands wait in the bridge.
+  edges already committed, are fewer than the parser needs. The parser starts
+  on the next command as soon as the last byte of the current reply is in the
+  image's 8-byte transmit buffer, so the bytes of a later command can be read
+  while up to 8 bytes of earlier replies still wait for TXE#. Bytes beyond the
+  command being parsed wait in the bridge.
 
 Writing to the bridge
   The image drives a byte and WR# low from the same edge. The bridge takes the
@@ -487,10 +493,10 @@ Bus turnaround
   every edge still move bytes.
 
 After a ``DOMAIN_RESET`` write with bit 2 set, the image reads no byte from the
-bridge until the USB reset has taken place. Because the image reads no byte of
-a later command before the reply, you can send commands behind that write
-without waiting for its reply, and the reset loses none of them. They are
-answered after the reset.
+bridge until the USB reset has taken place. Because reading is held from that
+write's reply until the reset, you can send commands behind that write without
+waiting for its reply, and the reset loses none of them. They are answered
+after the reset.
 
 The timing budget at 60 MHz (16.7 ns) uses the assumed bridge figures below. The
 image figures come from the routed design of each release, and the check is not
@@ -528,10 +534,11 @@ document gives the budget with these figures.
 Requests that meet
 ------------------
 
-The host sends one command at a time and every command is answered before the
-next is parsed, so two host commands never overlap and a register write never
-meets a host read of the same register. Later bytes wait in the bridge. The
-cases below are those in which a command meets the capture, the core's own
+The image executes one command at a time and in order, with one reply each,
+so two host commands never overlap and a register write never meets a host
+read of the same register. A later command can be read while earlier replies
+still wait in the transmit buffer, but it is executed only after the reply
+before it is in that buffer. The cases below are those in which a command meets the capture, the core's own
 updates, a reset or a link event. The last column names the test that shows
 each outcome: a top-level case of ``tests/top/run.sh``, or a unit testbench
 (``tests/host/run.sh`` for the host interface and registers,
@@ -629,12 +636,19 @@ running at that moment, and a stop once the trace is ready.
        with status 4.
      - top-level ``reset_core``
    * - ``DOMAIN_RESET`` of the USB domain, then a command
-     - The reply is sent, and no further byte is read from the bridge until the
-       reset, 4,096 reference cycles (164 us) later. The command waits in the
-       bridge and is answered once the reset has ended. If the reset does not
-       come within 131,072 bridge clock cycles (2.2 ms), commands are taken
-       again.
-     - top-level ``reset_usb``; host testbench, DOMAIN_RESET of the USB domain
+     - A write with bit 2 set holds reading when it is answered with status 0,
+       and also when it is answered with status 1 although the core was ready
+       as its last byte arrived, because such a write may have reached reset
+       control. A write answered with status 1 because the core was already in
+       reset does not hold reading. The reply is sent, and no further byte is read from the bridge
+       until the reset, 4,096 reference cycles (164 us) later. The command
+       waits in the bridge and is answered once the reset has ended. If the
+       reset does not come within 131,072 bridge clock cycles (2.2 ms), which
+       is the case after a status 1 reply whose write did not take effect,
+       commands are taken again.
+     - top-level ``reset_usb``; host testbench, DOMAIN_RESET of the USB domain;
+       host reset meet bench (``tb_reset_meet``), the write stepped towards a
+       core reset
    * - USB reset during a trace read
      - Only the board reset can cause one, because a ``DOMAIN_RESET`` command
        waits in the bridge until the trace read is answered. The reply stops at
@@ -690,9 +704,8 @@ running at that moment, and a stop once the trace is ready.
        order between the write and the reset is free. The register crossing
        never delivers a request twice. Read the register back to learn the
        outcome.
-     - handshake testbench of ``tests/host/run.sh``, a reset of either half
-       with a request in flight, which checks that no request is delivered
-       twice; the whole access is not tested
+     - not tested with the register crossing's four-phase handshake; the host
+       reset meet bench covers a core reset with an access in flight
    * - Trace read when the readback engine does not accept the request
      - Status 4 after 65,536 bridge clock cycles, and no trace bytes.
      - not tested
