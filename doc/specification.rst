@@ -1293,14 +1293,14 @@ direction sends logical idle, one 3-word idle record per ``RUN_LIMIT``.
      - 45,470
    * - Junk symbol time alternating with a DLLP with a CRC error on A
      - 1 or 2
-     - 0.86 us
-     - 143
+     - about 0.86 us, 0.82 to 0.95 us in top-level runs
+     - about 143, 136 to 158 in top-level runs
      - 1.00 us
      - 168
    * - A distinct DLLP alternating with one junk symbol time on A
      - 1 or 2
-     - 0.86 us
-     - 143
+     - about 0.86 us, as for a DLLP with a CRC error
+     - about 143, as for a DLLP with a CRC error
      - not run
      - not run
 
@@ -1357,8 +1357,17 @@ The derivations are as follows.
   cycles later, at the end of cycle 52. Registered two cycles before the
   block, that value refuses every block from cycle 54 on, so the 43 blocks of
   cycles 0 to 53 (0.86 us) write about 143 records ahead of the first gap,
-  while staging is still empty. Where the cycles without a block fall moves
-  this by one block either way. The merge setting does not change it.
+  while staging is still empty. The merge setting does not change it. Two
+  things scatter the figure both ways. The stream's phase against the blocks
+  decides whether each block closes three or four records, so the rows that
+  fill the queue hold 3.3 records only on average. Where the cycles without a
+  block fall against the drain decides in which cycle ``R`` reaches 14, so
+  the last admitted block moves by a few blocks. Twenty top-level runs of the
+  junk stream with random lane skews, word phases and clocks within their
+  tolerances (``TOP_CASES=tests/cases/top/burst_phase.txt tests/top/run.sh``,
+  then ``tests/top/burst_phase.py``, ``runs/rates.md``) gave 136 to 158
+  records from the first DLLP record to the first gap record (0.82 to
+  0.95 us), 147.1 on average.
 
 Five of these streams are limits of the design. The merge takes at most one
 record per direction per cycle, because two from one direction did not fit the

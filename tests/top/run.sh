@@ -7,7 +7,7 @@ set -u
 
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 OUT=$ROOT/build/top
-CASES=$ROOT/tests/cases/top/cases.txt
+CASES=${TOP_CASES:-$ROOT/tests/cases/top/cases.txt}
 JOBS=${JOBS:-12}
 BUILD_JOBS=${BUILD_JOBS:-7}
 SIM_TIMEOUT=${SIM_TIMEOUT:-420}

@@ -90,3 +90,38 @@ flow-control initialization run added, gave 33 passed and 0 failed.
 
 The rate and burst figures are those of the second design within rounding,
 because staging and the SDRAM set them.
+
+## Row-limited burst against the block phase, commit `584afe4`
+
+The junk stream (a junk symbol time alternating with a DLLP with a CRC error,
+mix `junk_dllp`, direction A, B idle) was run twenty times at top level with
+random lane skews on both directions (0 to 7 symbol times a lane), link clocks
+within ±300 ppm, word clocks within ±100 ppm and the reference within ±50 ppm,
+drawn once into `tests/cases/top/burst_phase.txt`:
+
+```sh
+TOP_CASES=tests/cases/top/burst_phase.txt JOBS=5 tests/top/run.sh
+python3 tests/top/burst_phase.py
+```
+
+```
+burst_phase: 20 runs, 136 to 158 records (mean 147.1), 0.82 to 0.95 us
+```
+
+Records are counted on A from the first DLLP record to the first gap record.
+The derivation in the specification gives about 143 records (0.86 us); the
+scatter both ways comes from the stream's phase against the blocks (three or
+four records a row) and from where the cycles without a block fall against
+the drain. In every run the trace equals the model with exact gap counts and
+the counters and error logs match (the `check` and `counters` steps pass).
+
+The step that compares the received blocks with the logical streams failed in
+18 of the 20 runs, which this setup is the first to show, because no other
+top-level case sets lane skews:
+
+* the last 1 to 8 received symbol times of one direction differ from the
+  logical stream (18 runs, B in 16 of them);
+* events within 4 ns on both directions carry stamps 32.0 to 42.0 ns apart
+  against the 31.7 ns that the testbench allows (8 runs).
+
+Neither was looked into. Both stand in the README's known issues.
