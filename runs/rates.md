@@ -119,8 +119,9 @@ The step that compares the received blocks with the logical streams failed in
 18 of the 20 runs, which this setup is the first to show, because no other
 top-level case sets lane skews:
 
-* the last 1 to 8 received symbol times of one direction differ from the
-  logical stream (18 runs, B in 16 of them);
+* the received blocks of a direction stop matching the logical stream a few
+  symbol times before the end of the matched stretch (17 runs; A in 11, B in
+  16);
 * events within 4 ns on both directions carry stamps 32.0 to 42.0 ns apart
   against the 31.7 ns that the testbench allows (8 runs).
 
