@@ -79,6 +79,9 @@ compressor case ``dllp_distinct_junk`` measures 143. Every row's
 watermark lies at or below the stamps of the records in later rows, so
 publishing it with the row's last entry keeps the order of R5 and R19.
 
+Rows R37 to R40 are faults that runs of the image found after the third
+design's pass. Each has a test that failed on the design before its fix.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 30 8 30 20 7
@@ -624,3 +627,54 @@ publishing it with the row's last entry keeps the order of R5 and R19.
        ``tlp_ack_one`` passes with its first gap 85.03 us after the first TLP
        against the 83.7 us floor
      - closed, as a stated limit
+   * - R37
+     - A TS1 or TS2 with PAD link and lane numbers (``COM PAD PAD N_FTS ...``,
+       sent unscrambled by a link in Polling) is descrambled from its fourth
+       symbol on, because the descrambler opens the training-set body only on
+       a data symbol after COM. The sets are recorded as unknown sets (kind 6)
+       with wrong content, and the reference model's scrambler made the same
+       mistake, so the model comparison agreed with the fault.
+     - high
+     - Open the body on PAD as well as on a data symbol after COM, in the
+       descrambler, in the model's scrambler and in the model tests'
+       descrambler.
+     - top-level ``pad_ts1`` (every PAD set recorded as a TS1 with its content
+       as sent, one record per run); receive bench, PAD training set case
+     - closed
+   * - R38
+     - A ``DOMAIN_RESET`` write with bit 2 that reaches reset control just
+       before a core reset begins is answered with status 1 and still resets
+       the USB domain 164 us later, while the port keeps reading commands. The
+       reset then loses a command in flight and the replies fall out of step.
+     - high
+     - Hold the port after a USB ``DOMAIN_RESET`` write answered with status 1
+       from the request or reply wait, as after one answered with status 0,
+       until the USB reset or the 131,072-cycle fallback.
+     - host reset meet bench ``tb_reset_meet`` (the write stepped by 50 ns
+       towards a core reset, reads streamed behind it, in both simulators)
+     - closed
+   * - R39
+     - Reset synchronizer outputs, and flops that they clear, reach the data
+       and enable pins of registers that the same reset does not clear: the
+       SDRAM ready into staging and the packer, and the register crossing's
+       joint reset into the command parser among them. The assertion lands at
+       an arbitrary point of the destination's clock cycle, so one register
+       can split, a row can leave the packer unwritten, or the parser can
+       enter a code that is not a state.
+     - high
+     - Bring every such assertion into the destination's domain through a
+       plain flop first, or clear the destination with the same reset, and
+       check the synthesized netlist for any other path in CI.
+     - ``make reset-paths`` in CI (``scripts/check_reset_paths.py``) and its
+       testbench ``tests/crossings/reset_paths.sh``
+     - closed
+   * - R40
+     - At a flush the junk symbol times of a partial DLLP or ordered set count
+       as one framing error, and the flush writes no error log entry.
+     - medium
+     - Count every junk symbol time of the partial element, and log the flush
+       as a block of its own with code 3, the element's first stamp and the
+       count, ahead of the link-down's entry.
+     - top-level ``flush_junk``; compressor cases ``flush_junk_ts1``,
+       ``flush_junk_ts1_long``, ``flush_junk_eios`` and ``flush_junk_dllp``
+     - closed
