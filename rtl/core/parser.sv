@@ -245,6 +245,7 @@ module parser
 
   logic              decode_block;
   logic              decode_flush;
+  logic              decode_lookahead;   // the next block follows, so no flush
   // Index 5 is the lookahead, and not every code is needed there or at index 0
   /* verilator lint_off UNUSEDSIGNAL */
   logic [5:0]        decode_stp, decode_sdp, decode_com, decode_eie, decode_skp, decode_idl, decode_fts;
@@ -276,6 +277,7 @@ module parser
     decode_end     <= found_end;
     decode_edb     <= found_edb;
     decode_idle    <= found_idle;
+    decode_lookahead <= launch_lookahead;
     decode_close   <= found_close;
     decode_term    <= lcrc_term;
     decode_payload <= found_payload;
@@ -324,6 +326,7 @@ module parser
     input logic       com,
     input logic       idle,
     input logic       next_end,
+    input logic       next_flush,  // the flush follows symbol time 4
     input logic       next_skp,
     input logic       next_eie,
     input logic       next_idl,
@@ -386,8 +389,9 @@ module parser
         exit_state.mode      = 5'd1 << MODE_TLP;
         exit_state.tlp_start = 3'(p);
       end
-    end else if (sdp && next_end) begin
-      // DLLP with END two symbol times on
+    end else if (sdp && (next_end || next_flush)) begin
+      // DLLP with END two symbol times on. An SDP in symbol time 4 ahead of a flush opens a DLLP that
+      // the flush cuts, so its symbol time becomes junk of the flush and not of this block.
       kind     = ST_DLLP;
       first[p] = 1'b1;
       span[p]  = 1'b1;
@@ -477,8 +481,9 @@ module parser
     localparam int SKIP_FROM = p < 4 ? p + 2 : 5;
 
     assign element[p] = describe_element(p, decode_stp[p], decode_sdp[p], decode_com[p], decode_idle[p],
-                                         decode_end[p + 1], decode_skp[p + 1], decode_eie[p + 1],
-                                         decode_idl[p + 1], decode_fts[p + 1], decode_data[p + 1],
+                                         decode_end[p + 1], p == 4 && !decode_lookahead, decode_skp[p + 1],
+                                         decode_eie[p + 1], decode_idl[p + 1], decode_fts[p + 1],
+                                         decode_data[p + 1],
                                          close_from[p], skip_end_from[SKIP_FROM],
                                          decode_end[4:0], decode_edb[4:0]);
   end
