@@ -203,13 +203,18 @@ module compressor_classify
     end
   end
 
+  // Take a lone SDP ending the block ahead of a flush as the first symbol time of a DLLP that the
+  // flush cuts. The parser names that DLLP in kind[4] of the flush, which follows the block at once.
+  logic cut_dllp;
+  assign cut_dllp = s1_valid && parse_flush && parse_kind[4] == ST_DLLP;
+
   // Decode the symbol time classes a stage ahead of the decisions
   always_ff @(posedge clk)
     for (int k = 0; k < 5; k++) begin
       w_tlp_first[k] <= s1_valid && s1_kind[k] == ST_TLP && s1_first[k];
       w_dllp_end[k]  <= s1_valid && s1_kind[k] == ST_DLLP && s1_last[k];
       w_os_end[k]    <= s1_valid && s1_kind[k] == ST_OS && s1_last[k];
-      w_junk[k]      <= s1_valid && s1_kind[k] == ST_JUNK;
+      w_junk[k]      <= s1_valid && s1_kind[k] == ST_JUNK && !(k == 4 && cut_dllp);
       w_idle[k]      <= s1_valid && s1_kind[k] == ST_IDLE;
       w_skp_first[k] <= s1_valid && s1_kind[k] == ST_SKP && s1_first[k];
       w_skp_more[k]  <= s1_valid && s1_kind[k] == ST_SKP && !s1_first[k];
@@ -217,9 +222,9 @@ module compressor_classify
 
   always_ff @(posedge clk) begin
     w_stamp          <= s1_stamp;
-    w_last_kind      <= s1_kind[4];
+    w_last_kind      <= cut_dllp ? ST_DLLP : s1_kind[4];
     w_first          <= s1_first;
-    w_last           <= s1_last;
+    w_last           <= {s1_last[4] && !cut_dllp, s1_last[3:0]};
     w_body_valid     <= s1_body_valid;
     w_body_word      <= s1_body_word;
     w_tlp_end        <= s1_tlp_end;

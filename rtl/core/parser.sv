@@ -245,7 +245,6 @@ module parser
 
   logic              decode_block;
   logic              decode_flush;
-  logic              decode_lookahead;   // the next block follows, so no flush
   // Index 5 is the lookahead, and not every code is needed there or at index 0
   /* verilator lint_off UNUSEDSIGNAL */
   logic [5:0]        decode_stp, decode_sdp, decode_com, decode_eie, decode_skp, decode_idl, decode_fts;
@@ -277,7 +276,6 @@ module parser
     decode_end     <= found_end;
     decode_edb     <= found_edb;
     decode_idle    <= found_idle;
-    decode_lookahead <= launch_lookahead;
     decode_close   <= found_close;
     decode_term    <= lcrc_term;
     decode_payload <= found_payload;
@@ -326,7 +324,6 @@ module parser
     input logic       com,
     input logic       idle,
     input logic       next_end,
-    input logic       next_flush,  // the flush follows symbol time 4
     input logic       next_skp,
     input logic       next_eie,
     input logic       next_idl,
@@ -389,9 +386,8 @@ module parser
         exit_state.mode      = 5'd1 << MODE_TLP;
         exit_state.tlp_start = 3'(p);
       end
-    end else if (sdp && (next_end || next_flush)) begin
-      // DLLP with END two symbol times on. An SDP in symbol time 4 ahead of a flush opens a DLLP that
-      // the flush cuts, so its symbol time becomes junk of the flush and not of this block.
+    end else if (sdp && next_end) begin
+      // DLLP with END two symbol times on
       kind     = ST_DLLP;
       first[p] = 1'b1;
       span[p]  = 1'b1;
@@ -481,9 +477,8 @@ module parser
     localparam int SKIP_FROM = p < 4 ? p + 2 : 5;
 
     assign element[p] = describe_element(p, decode_stp[p], decode_sdp[p], decode_com[p], decode_idle[p],
-                                         decode_end[p + 1], p == 4 && !decode_lookahead, decode_skp[p + 1],
-                                         decode_eie[p + 1], decode_idl[p + 1], decode_fts[p + 1],
-                                         decode_data[p + 1],
+                                         decode_end[p + 1], decode_skp[p + 1], decode_eie[p + 1],
+                                         decode_idl[p + 1], decode_fts[p + 1], decode_data[p + 1],
                                          close_from[p], skip_end_from[SKIP_FROM],
                                          decode_end[4:0], decode_edb[4:0]);
   end
@@ -952,6 +947,7 @@ module parser
   logic [15:0][8:0]  assemble_ts;
 
   logic [4:0] dllp_checked;
+  logic       lone_sdp_last;   // the block ended with an SDP taken as junk
 
   assign dllp_checked = frame_payload.dllp_good;
 
@@ -966,6 +962,7 @@ module parser
       assemble_body_valid  <= '0;
       assemble_dllp_crc_ok <= '0;
       assemble_os_kind     <= '0;
+      lone_sdp_last        <= 1'b0;
     end else begin
       assemble_block <= frame_block;
       assemble_flush <= frame_flush;
@@ -978,6 +975,12 @@ module parser
         assemble_dllp_crc_ok[k] <= frame_block && last[k] && kind[k] == ST_DLLP && dllp_checked[k];
         assemble_os_kind[k]     <= frame_block && kind[k] == ST_OS ? os_kind[k] : 4'd0;
       end
+
+      // Mark a DLLP cut after its SDP with kind[4] of the flush. The block ahead of a flush has no
+      // lookahead, so an SDP in its symbol time 4 goes out as junk, and the compressor moves that
+      // symbol time to the flush.
+      lone_sdp_last <= frame_block && kind[4] == ST_JUNK && frame_payload.lane0[4] == {1'b1, SYM_SDP};
+      if (frame_flush && lone_sdp_last) assemble_kind[4] <= ST_DLLP;
 
       // A flush closes an open TLP with the framing flag, reported at index 0
       assemble_tlp_end <= (frame_block && tlp_end) || (frame_flush && frame_entry_mode[MODE_TLP]);
