@@ -947,6 +947,7 @@ module parser
   logic [15:0][8:0]  assemble_ts;
 
   logic [4:0] dllp_checked;
+  logic       lone_sdp_last;   // the block ended with an SDP taken as junk
 
   assign dllp_checked = frame_payload.dllp_good;
 
@@ -961,6 +962,7 @@ module parser
       assemble_body_valid  <= '0;
       assemble_dllp_crc_ok <= '0;
       assemble_os_kind     <= '0;
+      lone_sdp_last        <= 1'b0;
     end else begin
       assemble_block <= frame_block;
       assemble_flush <= frame_flush;
@@ -973,6 +975,12 @@ module parser
         assemble_dllp_crc_ok[k] <= frame_block && last[k] && kind[k] == ST_DLLP && dllp_checked[k];
         assemble_os_kind[k]     <= frame_block && kind[k] == ST_OS ? os_kind[k] : 4'd0;
       end
+
+      // Mark a DLLP cut after its SDP with kind[4] of the flush. The block ahead of a flush has no
+      // lookahead, so an SDP in its symbol time 4 goes out as junk, and the compressor moves that
+      // symbol time to the flush.
+      lone_sdp_last <= frame_block && kind[4] == ST_JUNK && frame_payload.lane0[4] == {1'b1, SYM_SDP};
+      if (frame_flush && lone_sdp_last) assemble_kind[4] <= ST_DLLP;
 
       // A flush closes an open TLP with the framing flag, reported at index 0
       assemble_tlp_end <= (frame_block && tlp_end) || (frame_flush && frame_entry_mode[MODE_TLP]);
