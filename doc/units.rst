@@ -63,7 +63,10 @@ block or a flush arrives, because a TLP cut by STP, SDP or COM in the next
 symbol time ends in symbol time 4 of the held block. A block's results appear a
 fixed number of cycles after the following block or flush, all fields of one
 block together. A flush releases the held block without lookahead and then
-reports an open TLP as a TLP end at index 0 with ``out_valid`` low.
+reports an open TLP as a TLP end at index 0 with ``out_valid`` low. When the
+released block ends in a lone SDP, which the parser reports as junk, the flush
+cycle carries ``ST_DLLP`` in ``out_kind[4]``, so that the compressor counts the
+SDP as a DLLP cut by the flush.
 
 .. code-block:: systemverilog
 
