@@ -35,6 +35,8 @@ module register_bus (
   // has by then shown as a drop of the level, so data cleared halfway is never passed on.
   localparam int CONFIRM_CYCLES = 3;
 
+  // The held words have no reset. Each is read only while its level is up, and a reset of its
+  // own half then drops the level before the other half takes the word.
   logic        request_level;
   logic [40:0] request_held;
   logic        request_seen;
@@ -62,7 +64,6 @@ module register_bus (
   always_ff @(posedge usb_clk or negedge usb_rst_n) begin
     if (!usb_rst_n) begin
       request_level <= 1'b0;
-      request_held  <= '0;
       reply_taken   <= 1'b0;
       reply_age     <= '0;
       reply_valid   <= 1'b0;
@@ -74,10 +75,7 @@ module register_bus (
         request_level <= 1'b0;
         reply_taken   <= 1'b0;
       end else if (!request_level) begin
-        if (request_valid && request_ready) begin
-          request_level <= 1'b1;
-          request_held  <= {request_write, request_address, request_data};
-        end
+        if (request_valid && request_ready) request_level <= 1'b1;
       end else if (!reply_taken) begin
         if (reply_seen) begin
           reply_word  <= reply_held;
@@ -95,6 +93,10 @@ module register_bus (
         reply_age <= reply_age + 1'b1;
       end
     end
+  end
+
+  always_ff @(posedge usb_clk) begin
+    if (request_valid && request_ready) request_held <= {request_write, request_address, request_data};
   end
 
   assign reply_status = reply_word[39:32];
@@ -122,7 +124,6 @@ module register_bus (
       request_word   <= '0;
       reg_valid      <= 1'b0;
       reply_level    <= 1'b0;
-      reply_held     <= '0;
     end else begin
       reg_valid <= 1'b0;
 
@@ -132,7 +133,6 @@ module register_bus (
         if (!request_seen) reply_level <= 1'b0;
       end else if (request_active) begin
         if (reg_done) begin
-          reply_held     <= {reg_status, reg_read_data};
           reply_level    <= 1'b1;
           request_active <= 1'b0;
         end
@@ -153,6 +153,10 @@ module register_bus (
         request_age   <= '0;
       end
     end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_side_up && !reply_level && request_active && reg_done) reply_held <= {reg_status, reg_read_data};
   end
 
   assign reg_write      = request_word[40];
