@@ -62,45 +62,25 @@ module memory_subsystem #(
   // Start, flush and resynchronization crossing
   logic        command_valid;
   logic [13:0] command_data;
-  logic        command_open;
   logic        command_ready;
-  logic        command_landed;
-  logic [13:0] command_landed_data;
   logic        command_arrived;
   logic [13:0] command_arrived_data;
   logic        reply_valid;
   logic [21:0] reply_rows;
-  logic        reply_open;
   logic        reply_ready;
-  logic        reply_landed;
-  logic [21:0] reply_landed_rows;
   logic        reply_arrived;
   logic [21:0] reply_arrived_rows;
 
   handshake_sync #(.WIDTH(14)) command_crossing (
     .src_clk(core_clk), .src_rst_n(core_rst_n), .src_valid(command_valid), .src_data(command_data),
-    .src_ready(command_open),
-    .dst_clk(sdram_clk), .dst_rst_n(sdram_rst_n), .dst_valid(command_landed), .dst_data(command_landed_data)
+    .src_ready(command_ready),
+    .dst_clk(sdram_clk), .dst_rst_n(sdram_rst_n), .dst_valid(command_arrived), .dst_data(command_arrived_data)
   );
 
   handshake_sync #(.WIDTH(22)) reply_crossing (
     .src_clk(sdram_clk), .src_rst_n(sdram_rst_n), .src_valid(reply_valid), .src_data(reply_rows),
-    .src_ready(reply_open),
-    .dst_clk(core_clk), .dst_rst_n(core_rst_n), .dst_valid(reply_landed), .dst_data(reply_landed_rows)
-  );
-
-  // Pass the crossing ports through two plain flops of each side's own domain. Either domain's
-  // reset clears both halves of a crossing without a clock, and staging and the trace writer are
-  // cleared by their own reset only, so they must see every port change at one edge. The delay
-  // keeps the order of the handshake, because a reply never comes back before its acknowledge.
-  sync_bits #(.WIDTH(24)) core_side_ports (
-    .clk(core_clk), .rst_n(core_rst_n),
-    .in({command_open, reply_landed, reply_landed_rows}), .out({command_ready, reply_arrived, reply_arrived_rows})
-  );
-
-  sync_bits #(.WIDTH(16)) sdram_side_ports (
-    .clk(sdram_clk), .rst_n(sdram_rst_n),
-    .in({reply_open, command_landed, command_landed_data}), .out({reply_ready, command_arrived, command_arrived_data})
+    .src_ready(reply_ready),
+    .dst_clk(core_clk), .dst_rst_n(core_rst_n), .dst_valid(reply_arrived), .dst_data(reply_arrived_rows)
   );
 
   // Status into the core
