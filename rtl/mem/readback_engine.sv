@@ -27,23 +27,14 @@ module readback_engine (
 
   // Request crossing, which resets as one unit from either side
   logic        accept_now;
-  logic        request_open;
   logic        request_ready;
-  logic        request_landed;
-  logic [50:0] request_landed_data;
   logic        request_valid;
   logic [50:0] request_data;
 
   handshake_sync #(.WIDTH(51)) request_crossing (
     .src_clk(usb_clk), .src_rst_n(usb_rst_n), .src_valid(accept_now),
-    .src_data({read_first_word, read_word_count}), .src_ready(request_open),
-    .dst_clk(clk), .dst_rst_n(rst_n), .dst_valid(request_landed), .dst_data(request_landed_data)
-  );
-
-  // Take the request in the engine through two plain flops of the SDRAM domain, because a USB
-  // reset clears the crossing without a clock and the engine is cleared by its own reset only
-  sync_bits #(.WIDTH(52)) engine_side_request (
-    .clk(clk), .rst_n(rst_n), .in({request_landed, request_landed_data}), .out({request_valid, request_data})
+    .src_data({read_first_word, read_word_count}), .src_ready(request_ready),
+    .dst_clk(clk), .dst_rst_n(rst_n), .dst_valid(request_valid), .dst_data(request_data)
   );
 
   // Readback FIFO
@@ -61,7 +52,7 @@ module readback_engine (
   logic [9:0]  fifo_level;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  async_fifo #(.WIDTH(32), .ADDR_BITS(9)) readback_fifo (
+  async_fifo #(.WIDTH(32), .ADDR_BITS(9), .WRITE_CLOCK_STOPS(1'b0)) readback_fifo (
     .reset_request(fifo_reset),
     .wr_clk(clk), .wr_en(fifo_write), .wr_data(fifo_write_data), .wr_full(fifo_full), .wr_ready(fifo_write_ready),
     .rd_clk(usb_clk), .rd_en(fifo_read), .rd_data(fifo_read_data), .rd_valid(fifo_read_valid),
@@ -88,20 +79,11 @@ module readback_engine (
     .clk(usb_clk), .rst_n(usb_rst_n), .in({abort_ack, engine_ready}), .out({abort_ack_seen, engine_ready_seen})
   );
 
-  // Gate the accept with plain USB flops, because an SDRAM reset clears the crossing and the
-  // FIFO read side without a clock. A request taken in the gap is lost with the engine, and the
-  // read then ends in zero words.
-  logic fifo_read_open;
-
-  sync_bits #(.WIDTH(2)) usb_side_ready (
-    .clk(usb_clk), .rst_n(usb_rst_n), .in({request_open, fifo_read_ready}), .out({request_ready, fifo_read_open})
-  );
-
   // Answer an accepted request from a register, so no path runs from the parser through this
   // decision and back in one cycle
   assign read_abort_done = read_abort && abort_level && abort_ack_seen;
   assign accept_now      = read_request && !busy && !read_accepted && !read_abort && !abort_level &&
-                           !abort_ack_seen && engine_ready_seen && fifo_read_open && request_ready;
+                           !abort_ack_seen && engine_ready_seen && fifo_read_ready && request_ready;
   assign fifo_read       = busy && !lost && !read_data_valid && !fetch_pending && !fifo_empty;
 
   // Deliver the words of the accepted read, or zero words if the SDRAM side is reset under it
