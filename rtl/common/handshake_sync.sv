@@ -17,17 +17,19 @@ module handshake_sync #(
   // Clear both halves while either side is in reset.
   // A reset of one half alone would leave the toggles unequal and replay the last request.
   logic joint_rst_n;
-  logic src_link_rst_n;
-  logic dst_link_rst_n;
+  logic src_side_rst_n;
+  logic dst_side_rst_n;
 
   assign joint_rst_n = src_rst_n & dst_rst_n;
 
-  reset_sync src_reset (.clk(src_clk), .rst_in_n(joint_rst_n), .rst_out_n(src_link_rst_n));
-  reset_sync dst_reset (.clk(dst_clk), .rst_in_n(joint_rst_n), .rst_out_n(dst_link_rst_n));
+  reset_sync src_reset (.clk(src_clk), .rst_in_n(joint_rst_n), .rst_out_n(src_side_rst_n));
+  reset_sync dst_reset (.clk(dst_clk), .rst_in_n(joint_rst_n), .rst_out_n(dst_side_rst_n));
 
   // Turn each half's reset into a synchronous clear through two plain flops.
   // The clear then reaches a half through as many flops as the other half's toggle does, and
   // that toggle changes only after its own clear, so the clear always arrives first and wins.
+  // Each half is released only after the other's cleared toggle has passed its synchronizer,
+  // which relies on a domain reset being held for many cycles of both clocks (16 reference cycles).
   /* verilator lint_off PROCASSINIT */
   (* async_reg = "true" *) logic [1:0] src_up = 2'b00;
   (* async_reg = "true" *) logic [1:0] dst_up = 2'b00;
@@ -35,8 +37,8 @@ module handshake_sync #(
   logic src_clear;
   logic dst_clear;
 
-  always_ff @(posedge src_clk) src_up <= {src_up[0], src_link_rst_n};
-  always_ff @(posedge dst_clk) dst_up <= {dst_up[0], dst_link_rst_n};
+  always_ff @(posedge src_clk) src_up <= {src_up[0], src_side_rst_n};
+  always_ff @(posedge dst_clk) dst_up <= {dst_up[0], dst_side_rst_n};
 
   assign src_clear = !src_up[1];
   assign dst_clear = !dst_up[1];
