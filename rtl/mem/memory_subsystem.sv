@@ -67,6 +67,7 @@ module memory_subsystem #(
   logic [13:0] command_arrived_data;
   logic        reply_valid;
   logic [21:0] reply_rows;
+  logic        reply_open;
   logic        reply_ready;
   logic        reply_arrived;
   logic [21:0] reply_arrived_rows;
@@ -79,9 +80,17 @@ module memory_subsystem #(
 
   handshake_sync #(.WIDTH(22)) reply_crossing (
     .src_clk(sdram_clk), .src_rst_n(sdram_rst_n), .src_valid(reply_valid), .src_data(reply_rows),
-    .src_ready(reply_ready),
+    .src_ready(reply_open),
     .dst_clk(core_clk), .dst_rst_n(core_rst_n), .dst_valid(reply_arrived), .dst_data(reply_arrived_rows)
   );
+
+  // Register the reply ready to keep its gate off the trace writer's repoint path. The writer
+  // replies only to a command, and the core sends none before the last reply, so the ready that
+  // lags a take by a cycle never offers a second one.
+  always_ff @(posedge sdram_clk or negedge sdram_rst_n) begin
+    if (!sdram_rst_n) reply_ready <= 1'b0;
+    else              reply_ready <= reply_open;
+  end
 
   // Status into the core
   logic channels_ready;
