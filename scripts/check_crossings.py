@@ -132,7 +132,7 @@ def read_sdf(path):
         for line in handle:
             text = line.strip()
             if text.startswith("(INTERCONNECT"):
-                match = re.match(r"\(INTERCONNECT (\S+) (\S+) " + triple, text)
+                match = re.fullmatch(r"\(INTERCONNECT (\S+) (\S+) " + triple + r" " + triple + r"\)", text)
                 if not match:
                     raise ValueError(f"{path}: unparsed line {text!r}")
                 sink = unescape(match.group(2))
@@ -142,7 +142,7 @@ def read_sdf(path):
                 match = re.match(r"\(INSTANCE ?(.*)\)$", text)
                 instance = unescape(match.group(1))
             elif text.startswith("(IOPATH"):
-                match = re.match(r"\(IOPATH (\S+) (\S+) " + triple, text)
+                match = re.fullmatch(r"\(IOPATH (\S+) (\S+) " + triple + r" " + triple + r"\)", text)
                 if not match:
                     raise ValueError(f"{path}: unparsed line {text!r}")
                 cell_arcs[instance][(match.group(1), match.group(2))] = (int(match.group(3)), int(match.group(5)))
