@@ -281,54 +281,34 @@ The Check column is read by the script:
    * - register request data
      - USB
      - core
-     - ``host.reg_address*``, ``host.reg_write*``,
-       ``host.bus.request_crossing.*``
-     - ``host.bus.request_crossing.held*``
-     - write, address and data (41 bits), held on the USB side, toggle
-       handshake
+     - ``host.bus.request_word*``, ``host.reg_address*``, ``host.reg_write*``,
+       ``reg_address*``, ``reg_write*``
+     - ``host.bus.request_held*``
+     - write, address and data (41 bits), held on the USB side without a
+       reset, taken by the core half three cycles after the request level
      - direct, delay 16.0 ns
-   * - register request toggle
+   * - register request level
      - USB
      - core
-     - ``host.bus.request_crossing.sync_request.*``
-     - ``host.bus.request_crossing.request_toggle*``
-     - two-flop synchronizer
-     - direct, two-flop
-   * - register request acknowledge
-     - core
-     - USB
-     - ``host.bus.request_crossing.sync_ack.*``
-     - ``host.bus.request_crossing.ack_toggle*``
-     - two-flop synchronizer
+     - ``host.bus.sync_request.*``
+     - ``host.bus.request_level*``
+     - two-flop synchronizer of a four-phase handshake
      - direct, two-flop
    * - register reply data
      - core
      - USB
-     - ``host.bus.reply_crossing.*``
-     - ``host.bus.reply_crossing.held*``
-     - status and data (40 bits), held on the core side, toggle handshake
+     - ``host.bus.reply_word*``, ``host.reply_data*``, ``host.reply_status*``
+     - ``host.bus.reply_held*``
+     - status and data (40 bits), held on the core side without a reset, taken
+       by the USB half three cycles after the reply level
      - direct, delay 16.7 ns
-   * - register reply toggle
+   * - register reply level
      - core
      - USB
-     - ``host.bus.reply_crossing.sync_request.*``
-     - ``host.bus.reply_crossing.request_toggle*``
-     - two-flop synchronizer
+     - ``host.bus.sync_reply.*``
+     - ``host.bus.reply_level*``
+     - two-flop synchronizer of a four-phase handshake
      - direct, two-flop
-   * - register reply acknowledge
-     - USB
-     - core
-     - ``host.bus.reply_crossing.sync_ack.*``
-     - ``host.bus.reply_crossing.ack_toggle*``
-     - two-flop synchronizer
-     - direct, two-flop
-   * - register crossing reset
-     - core, USB
-     - core, USB
-     - ``host.bus.*_reset.*``
-     - ``*_reset*``
-     - reset synchronizer on each half, fed by both domain resets
-     - reset
    * - core side up
      - core
      - USB
@@ -420,9 +400,9 @@ The Check column is read by the script:
      - core
      - ``memory.ready_to_core.*``, ``memory.sdram_ready*``
      - ``memory.readback.engine_ready*``
-     - reset synchronizer, so ready drops at once and rises after two core
-       cycles
-     - reset
+     - two-flop synchronizer cleared by the core reset only, so ready drops
+       and rises two to three core cycles after the SDRAM side
+     - direct, two-flop
    * - trace invalid
      - SDRAM
      - core
@@ -651,20 +631,26 @@ the three ``DOMAIN_RESET`` toggles and drives the three reset requests.
 * A core reset clears the toggle flops, so toggle changes are ignored while the
   core request is asserted or its hold is running, and in the cycle after.
 
-Crossings that carry state between two domains are reset as one unit. Their two
-halves each have a reset synchronizer fed by the AND of both domain resets, so a
-reset of either domain holds both halves. The asynchronous FIFOs take one reset
-request instead, and their write side leaves reset only once the read side is
-out.
+Crossings that carry state between two domains are reset as one unit. The
+halves of each ``handshake_sync`` have a reset synchronizer fed by the AND of
+both domain resets, followed by two plain flops, so a reset of either domain
+clears both halves, each on its own clock edges. The asynchronous FIFOs take
+one reset request instead. Their read side clears on its own edges in the same
+way, and the write side leaves reset only once the read side is out. The write
+side of an input FIFO clears at once, because the word clock can stop, and the
+readback FIFO's write side clears on its own edges once the read side is clear.
+The register crossing is a four-phase handshake whose halves are cleared by
+their own domain resets only. Each half sees the other's level through a
+two-flop synchronizer and drops a word whose level falls before it is taken.
 
 .. list-table:: Joint crossing resets
    :header-rows: 1
 
    * - Crossing
      - Held while
-   * - register request and reply, core side up
-     - core or USB in reset, and a request or reply in flight is then dropped,
-       never delivered twice
+   * - register request and reply
+     - the half's own domain in reset; a request or reply in flight is then
+       dropped, never delivered twice
    * - staging command and reply
      - core or SDRAM in reset, with the same outcome for a word in flight
    * - readback request
