@@ -483,3 +483,25 @@ both missed: the whole unit is 6,407 cells above 8,000 and closes at 55.35 MHz a
 and formation alone is about three times its share. The carried-set rule of `56ef31d` relies on the
 parser marking set ends exactly 4 or 16 symbol times after their first symbol time, which the
 testbenches exercise but no check asserts.
+
+## Flush junk repairs, commits `384f15a` and `a08c7d9`
+
+Counting every junk symbol time of a partial element at a flush, logging the
+flush as a block of its own, and marking a lone SDP ahead of a flush as a DLLP
+that the flush cuts were timed with `bash scripts/ooc_compressor.sh`:
+
+| Commit | Seed | Logic cells | Flip-flops | Fmax |
+|---|---|---|---|---|
+| `39de03f` (before) | 1 | 14,481 | 7,747 | 49.82 MHz |
+| `384f15a` (framing count and flush entry) | 1 | 15,025 | 7,758 | 49.71 MHz |
+| `584afe4` (base of the SDP change, rerun) | 1 | 15,025 | — | 49.71 MHz |
+| `584afe4` | 2 | — | — | 51.25 MHz |
+| `a08c7d9` (lone SDP at a flush) | 1 | 15,068 | — | 48.25 MHz |
+| `a08c7d9` | 2 | — | — | 48.83 MHz |
+
+The worst path in every run starts at the `q_opened` formation flops and runs
+through the opened stamp to `row_fill` in `compressor.sv`, not through the new
+logic. The unit still misses 83 MHz and 8,000 cells. The 544 cells added by the
+framing count are the 5-bit flush count and the flush entry's stamp and order
+logic; the count is handed to the counters at most 7 a cycle through the
+existing 3-bit increment. Hold timing was not examined.

@@ -85,3 +85,16 @@ so the data bus is split by the wrappers and the pin-to-register timing of the b
 the new TXE# path into the write registers, is not covered. Neither is hold timing nor the routed
 delay of the clock crossings. The full image has not been placed and routed with these changes, so
 the 38.20 MHz figure has not been replaced by a routed figure of the whole device.
+
+## Four-phase register crossing, commit `659de0a`
+
+The register crossing became a four-phase handshake whose halves only their
+own domain resets clear. `tests/host/ooc.sh`, default seed, static placer:
+
+| Commit | usb_clk | core_clk | Flip-flops | USB-domain run |
+|---|---|---|---|---|
+| before | 142.3 MHz | 301.5 MHz | 694 | 144.4 MHz |
+| `659de0a` | 130.9 MHz | 278.6 MHz | 598 | 128.8 MHz |
+
+Every figure passes 80 MHz. The worst usb_clk path now lies in the command
+parser's logic.

@@ -479,3 +479,23 @@ test module), but the reset synchronizer is a common module and was left as it i
 equivalence check was run between the base and the final controller, whose bank address pins
 differ during NOPs. The full design was not placed and routed, and hold timing, the I/O register
 packing and the netlist smoke test were not run.
+
+## Reset assertion repairs, commits `4fb7e71` and `7483d74`
+
+The SDRAM ready became a two-flop synchronizer in the core domain, and the
+handshakes and the readback FIFO clear on their own clock edges. The memory
+subsystem out of context (the flow of this record):
+
+| Commit | Seed | sdram_clk | core_clk | usb_clk |
+|---|---|---|---|---|
+| `39de03f` (before) | default | 166.14 MHz | 124.58 MHz | 147.47 MHz |
+| `4fb7e71` (ready and port stages) | default | 169.69 MHz | 170.27 MHz | 158.33 MHz |
+| `4fb7e71` | 2 | 169.84 MHz | — | — |
+| `7483d74` (synchronous clears) | default | 167.84 MHz | — | — |
+| `7483d74` | 2 | 161.16 MHz | — | — |
+
+Seed 2 of the last commit misses 166 MHz on the controller's next-page compare
+(`channel0.push_next_page` into `next_next_page`), a path that the change did
+not touch. Removing the port stages had first put a LUT on the trace writer's
+repoint path (156.3 MHz), which one SDRAM-domain register on the reply
+crossing's ready removed.
