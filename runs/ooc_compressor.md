@@ -501,7 +501,7 @@ that the flush cuts were timed with `bash scripts/ooc_compressor.sh`:
 
 The worst path in every run starts at the `q_opened` formation flops and runs
 through the opened stamp to `row_fill` in `compressor.sv`, not through the new
-logic. The unit still misses 83 MHz and 8,000 cells. The 544 cells added by the
-framing count are the 5-bit flush count and the flush entry's stamp and order
-logic; the count is handed to the counters at most 7 a cycle through the
-existing 3-bit increment. Hold timing was not examined.
+logic. The unit still misses 83 MHz and 8,000 cells. The 544 cells that came
+with the framing count and the flush entry were not broken down further. The
+count is handed to the counters at most 7 a cycle through the existing 3-bit
+increment. Hold timing was not examined.
