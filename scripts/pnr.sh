@@ -10,7 +10,7 @@ mkdir -p "$out"
 
 # Place and route on the committed constraints, no allow-fail options
 # The static placer leaves less wire, so router1 finishes at this fill, which it does not after HeAP
-# (runs 7 and 9); on this netlist it stalls with block RAM overlap on odd seeds, so the seeds step by 2.
+# (runs 7 and 9). It stalls with block RAM overlap on some seeds, so the committed seed is one that placed.
 placer="${PLACER:-static}"
 echo "pnr: seed $seed, placer $placer, log in $out/nextpnr.log"
 start=$(date +%s)
