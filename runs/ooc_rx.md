@@ -167,3 +167,16 @@ Runs 1 to 6 used seed 1 only, and run 7 seeds 1 and 2. The real PHY (PLL, ECLKSY
 Runs 9 and 10 used seeds 1 and 2, and runs 11 and 12 seeds 1, 2 and 3. On the word clock run 11 gave 124.47 MHz on seed 2 and 128.45 MHz on seed 3, and run 12 gave 116.27 MHz on seed 2 and 122.93 MHz on seed 3. Run 12 therefore keeps only 2% of margin on its worst seed. Its worst word-domain path on seed 2 is again the descrambler's slot walk (8.60 ns, 1.93 ns logic and 6.67 ns routing), as in run 11 (8.11 ns on seed 1). The four-state run (`tests/fourstate/run.sh`) passed with the RTL of run 12 (7 passed, 0 failed). The top-level testbench (`tests/top/run.sh`) ended with 14 passed, 1 failed, the failure being its listed known miss, the `errors` case. The coverage run was not rerun. Skew above 7 symbol times was not simulated. The realignment case at two restart phases runs in Verilator only.
 
 Run 8 used seed 1 only. Its probe was packed, not placed or routed. The realignment case covers one and two slips after a clock stop, not the worst case of six. A second segment long enough for six slips would take about 76,000 symbol times, more than the front-end model's 65,536 lines. Icarus does not run the wrong bit position, word boundary slip and realignment cases.
+
+## Run 13: PAD training sets, commit `8769ba4`
+
+The descrambler opens the training-set body on PAD after COM as well as on a
+data symbol; the "data or PAD" test is taken a cycle early beside the COM and
+SKP tests, so the LFSR walk is no longer. `tests/rx/ooc.sh`, seed 1:
+
+| Commit | clk_p (word) | core_clk | Logic cells |
+|---|---|---|---|
+| before | 124.55 MHz | 213.31 MHz | 4,062 |
+| `8769ba4` | 126.45 MHz | 169.89 MHz | 4,016 |
+
+Both pass 114 MHz. Only seed 1 was run.
