@@ -270,3 +270,40 @@ magenta (1,317) and the rest grey (6,791).
 Not reached: every clock met on the committed seed and one other. The core
 clock is held by the compressor and the image fills 80.4% of the logic cells,
 so no seed was routed and `make bitstream` was not run.
+
+## Run 9: the static placer routes where HeAP does not
+
+The netlist of `de8498b` (67,259 logic cells after packing, 80.4%) was placed
+and routed side by side with the committed constraints and no allow-fail
+option, to find why router1 did not finish in runs 7 and 8:
+
+| Seed | Placer | Router | Outcome |
+|---|---|---|---|
+| 1 | HeAP | router1 | stopped after 56 min of routing with 140,875 of 290,726 arcs left, falling by about 3,500 arcs in 200 s |
+| 2 | HeAP | router1 | stopped after 58 min of routing with 166,678 of 290,985 arcs left |
+| 1 | HeAP | router2 | stopped at iteration 11, overused wires rising from 33,846 (iteration 7) to 37,991 |
+| 2 | HeAP | router2 | stopped at iteration 11, overused wires rising to 38,382 |
+| 2 | static | router1 | placed in 395 s, routed in 2,731 s |
+| 4 | static | router1 | placed in 484 s, routed in 3,451 s |
+
+| Clock | Target | Seed 2 routed | Seed 4 routed |
+|---|---|---|---|
+| core_clk | 62.50 MHz | 49.94 MHz | 49.79 MHz |
+| word_clk A | 85.73 MHz | 93.03 MHz | 84.92 MHz |
+| word_clk B | 85.73 MHz | 92.76 MHz | 95.22 MHz |
+| sdram_clk | 125.00 MHz | 110.47 MHz | 106.88 MHz |
+| usb_clk | 60.00 MHz | 131.20 MHz | passes |
+| ref_clk_25 | 25.00 MHz | 180.47 MHz | passes |
+
+Neither routed seed has a hold violation. The static placer's placements route
+in under an hour at this fill, so the flow now uses it (`scripts/pnr.sh`). It
+also stalled at 20.1% block RAM overlap on seeds 1, 3 and 5 of the next
+netlist, as on seeds 1 and 3 of run 5, so the committed seed must be one that
+placed. The picture of seed 2 is `full_pnr_run9_placement.png`.
+
+A netlist between this run and run 10 (`fdfc5d4`, the RTL repairs before the
+crossing modules' clears) was routed on seed 4 only: core_clk 49.68 MHz,
+sdram_clk 115.33 MHz, word_clk A 93.06 MHz, word_clk B 81.00 MHz (fails 85.73),
+no hold violation. The word clock of either direction therefore misses its
+target on some seeds (seed 4 of run 9 and of this netlist); the worst word path
+of run 9 seed 2 B is the descrambler's slot walk.
