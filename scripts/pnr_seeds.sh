@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 
 build="${BUILD:-build}"
 committed=$(cat constraints/seed)
-seeds="${SEEDS:-$committed $((committed + 2)) $((committed + 4)) $((committed + 6))}"
+seeds="${SEEDS:-$committed $((committed - 2)) $((committed + 2)) $((committed + 4))}"
 mkdir -p "$build/pnr"
 
 # Start every seed in its own process
