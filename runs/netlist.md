@@ -108,3 +108,11 @@ modes are not modelled, and the models refuse them at elaboration.
 gave 21 passed and 0 failed. The smoke sequence gave the same trace on the
 netlist as on the RTL, head (256 words) and tail (32 words), with
 `TRACE_LENGTH` 21,421 on both.
+
+## Reset assertion and flush repairs, commit `046bb5b`
+
+`make netlist` on the netlist that `make synth` wrote for commit `046bb5b`
+(the netlist of place-and-route run 10) gave 21 passed and 0 failed in 12.8
+minutes, 530 s of it the netlist testbench's build. The smoke sequence gave
+the same trace on the netlist as on the RTL, head (256 words) and tail (32
+words), with `TRACE_LENGTH` 21,419 on both.
