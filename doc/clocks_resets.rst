@@ -499,9 +499,10 @@ The Check column is read by the script:
    * - domain reset requests
      - reference
      - core, SDRAM, USB
-     - ``core_reset.*``, ``sdram_reset.*``, ``usb_reset.*``
+     - ``core_reset.*``, ``sdram_reset.*``, ``usb_reset.*``,
+       ``memory.channel?.channel_reset.*``, ``memory.channel?.reset_request*``
      - ``resets.*_reset_request*``
-     - reset synchronizer per domain
+     - reset synchronizer per domain, and one per SDRAM channel
      - reset
    * - board reset
      - board reset
@@ -513,8 +514,8 @@ The Check column is read by the script:
    * - clock stop toggle
      - forwarded A, forwarded B
      - core
-     - ``path[[]?].sequencer.pin_sync.*``
-     - ``path[[]?].sequencer.pin_divider*``
+     - ``path[[]?].sequencer.pin_sync.stage*``
+     - ``path[[]?].sequencer.pin_divider*``, ``path[[]?].sequencer.pin_sync.in*``
      - top bit of a 4-bit counter clocked from the forwarded clock pad ahead of
        the PLL, changing every 8 pad clocks (93.3 ns), two-flop synchronizer in
        the core, judged over 16 quiet core cycles
