@@ -307,3 +307,51 @@ sdram_clk 115.33 MHz, word_clk A 93.06 MHz, word_clk B 81.00 MHz (fails 85.73),
 no hold violation. The word clock of either direction therefore misses its
 target on some seeds (seed 4 of run 9 and of this netlist); the worst word path
 of run 9 seed 2 B is the descrambler's slot walk.
+
+## Run 10: the repaired design routed on three seeds
+
+The netlist of `046bb5b` (the PAD descrambler, the flush junk count and log,
+the USB reset hold, the four-phase register crossing and the synchronous
+clears of the crossing modules; 68,198 logic cells after packing, 81.5%) was
+placed with the static placer and routed with router1 by `make pnr-seeds` on
+seeds 2, 4, 6 and 8 side by side. Seed 2 stalled at 20.1% block RAM overlap
+for its last 1,067 placer iterations and was stopped after 12 minutes; the
+committed seed is now 4. Seeds 4, 6 and 8 routed:
+
+| Clock | Target | Seed 4 (committed) | Seed 6 | Seed 8 |
+|---|---|---|---|---|
+| core_clk | 62.50 MHz | 48.38 MHz | 47.33 MHz | 47.50 MHz |
+| word_clk A | 85.73 MHz | 97.22 MHz | 89.01 MHz | 92.41 MHz |
+| word_clk B | 85.73 MHz | 83.11 MHz | 91.39 MHz | 85.17 MHz |
+| sdram_clk | 125.00 MHz | 119.52 MHz | 110.35 MHz | 105.29 MHz |
+| usb_clk | 60.00 MHz | 127.75 MHz | 125.96 MHz | 126.68 MHz |
+| ref_clk_25 | 25.00 MHz | 191.61 MHz | 184.91 MHz | 192.60 MHz |
+| hold violations | | 0 | 0 | 0 |
+| placement, routing | | 700 s, 3,010 s | 733 s, 3,069 s | 653 s, 2,592 s |
+
+```
+ERROR: Max frequency for clock '$glbnet$path[1].receive.word_clk': 83.11 MHz (FAIL at 85.73 MHz)
+ERROR: Max frequency for clock                '$glbnet$sdram_clk': 119.52 MHz (FAIL at 125.00 MHz)
+ERROR: Max frequency for clock                 '$glbnet$core_clk': 48.38 MHz (FAIL at 62.50 MHz)
+```
+
+The core clock is held by the compressors on every seed (seed 4's worst path
+runs from `path[0].compress.f_start` into `compress.stats.f_drop_errors`, 5.04
+ns of logic and 15.63 ns of routing). Word clock B misses on seeds 4 and 8,
+on the receive path's slot count carry chain (seed 4) and the descrambler's
+slot walk (seed 8), with the receive unit alone at 126.45 MHz out of context.
+The SDRAM clock routes at 105.29 to 119.52 MHz against 125 MHz. The picture of
+seed 4 is `full_pnr_run10_placement.png`.
+
+`make crossings` on seed 4 traced 562 crossing arcs, every one listed and
+within its bound (timebase spread 1.00 ns against 3.0 ns), after two rows of
+the plan were named as the netlist names them: the per-channel SDRAM reset
+synchronizers under the domain reset requests, and the clock-stop counter's
+top bit, which synthesis names `pin_sync.in`. Seed 8 gave the same result.
+
+`make bitstream SEED=4` fails: ecppack stops at `EnumSettingBits::set_value:
+cannot set INPUT_LVDS25`, because the Trellis database has no LVDS25 input
+setting and the constraints give the LVDS inputs `IO_TYPE=LVDS25`. The same
+configuration with `INPUT_LVDS25` replaced by `INPUT_LVDS` (a probe outside
+the tree) packed into a 1,744,742-byte bitstream. The constraints were not
+changed in this run.
