@@ -126,3 +126,17 @@ top-level case sets lane skews:
   against the 31.7 ns that the testbench allows (8 runs).
 
 Neither was looked into. Both stand in the README's known issues.
+
+## Repaired design, commit `e3dc396`
+
+`make rates` on the RTL of run 10 (the flush, descrambler, register crossing
+and reset clear repairs) took 2.3 minutes and gave 33 passed, 0 failed:
+
+```
+rates: saturated: rate: figures: window 230.000 to 1400.000 us (1170.0 us), 281502 words, 962.4 MB/s, lowest 100 us stretch 961.6 MB/s at 240.000 us
+rates: saturated: burst: figures: first gap 171.12 us after the first TLP, 17063 records ahead (specification 168.8 us, 16875 records)
+rates: fc_init_1ms: figures: A 381 DLLP records over 258784 symbol times, 1.51 per RUN_LIMIT, 190 closed at RUN_LIMIT and 190 at a SKP set
+```
+
+The rate is unchanged from `bddd219`, and the first gap moved from 171.02 to
+171.12 us.
