@@ -101,7 +101,7 @@ check_log() {
 
 # Run in Icarus
 echo "icarus"
-if iverilog -g2012 -o "$build/tb_icarus.vvp" -s tb_host $common $host rtl/core/registers.sv \
+if iverilog -g2012 -I tests/host -o "$build/tb_icarus.vvp" -s tb_host $common $host rtl/core/registers.sv \
      rtl/top/reset_control.sv $bench > "$build/icarus_build.log" 2>&1; then
   timeout 600 vvp -n "$build/tb_icarus.vvp" +trace_file="$build/trace_icarus.txt" > "$build/icarus.log" 2>&1
   check_log "icarus testbench" "$build/icarus.log" $? tb_host
@@ -112,7 +112,7 @@ fi
 
 # Run in Verilator
 echo "verilator"
-if verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-lint -Wno-style --top-module tb_host \
+if verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-lint -Wno-style -Itests/host --top-module tb_host \
      -Mdir "$build/verilator" -o tb_host $common $host rtl/core/registers.sv \
      rtl/top/reset_control.sv $bench > "$build/verilator_build.log" 2>&1; then
   timeout 600 "$build/verilator/tb_host" +trace_file="$build/trace_verilator.txt" > "$build/verilator.log" 2>&1
@@ -132,14 +132,14 @@ for bench_top in tb_usb_port tb_handshake tb_status_lights tb_reset_meet; do
                      sim/models/usb_host_model.sv tests/host/readback_stub.sv tests/host/tb_reset_meet.sv" ;;
   esac
   echo "$bench_top"
-  if iverilog -g2012 -o "$build/$bench_top.vvp" -s "$bench_top" $sources > "$build/${bench_top}_icarus_build.log" 2>&1; then
+  if iverilog -g2012 -I tests/host -o "$build/$bench_top.vvp" -s "$bench_top" $sources > "$build/${bench_top}_icarus_build.log" 2>&1; then
     timeout 600 vvp -n "$build/$bench_top.vvp" > "$build/${bench_top}_icarus.log" 2>&1
     check_log "$bench_top icarus" "$build/${bench_top}_icarus.log" $? "$bench_top"
   else
     cat "$build/${bench_top}_icarus_build.log"
     step_result "$bench_top icarus build" 1
   fi
-  if verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-lint -Wno-style --top-module "$bench_top" \
+  if verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-lint -Wno-style -Itests/host --top-module "$bench_top" \
        -Mdir "$build/verilator_$bench_top" -o "$bench_top" $sources > "$build/${bench_top}_verilator_build.log" 2>&1; then
     timeout 600 "$build/verilator_$bench_top/$bench_top" > "$build/${bench_top}_verilator.log" 2>&1
     check_log "$bench_top verilator" "$build/${bench_top}_verilator.log" $? "$bench_top"

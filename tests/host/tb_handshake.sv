@@ -53,18 +53,7 @@ module tb_handshake;
     end
   end
 
-  int passed = 0;
-  int failed = 0;
-
-  task automatic check(input logic condition, input string name);
-    if (condition) begin
-      passed = passed + 1;
-      $display("  pass  %s", name);
-    end else begin
-      failed = failed + 1;
-      $display("  FAIL  %s", name);
-    end
-  endtask
+  `include "host_tally.svh"
 
   // Wait for a request that the source has handed over and the destination has not delivered
   task automatic wait_in_flight(input int skip);

@@ -221,19 +221,7 @@ module tb_host;
     end
   end
 
-  // Checks
-  int passed = 0;
-  int failed = 0;
-
-  task automatic check(input logic condition, input string name);
-    if (condition) begin
-      passed = passed + 1;
-      $display("  pass  %s", name);
-    end else begin
-      failed = failed + 1;
-      $display("  FAIL  %s", name);
-    end
-  endtask
+  `include "host_tally.svh"
 
   task automatic expect_read(input logic [7:0] address, input logic [31:0] value,
                              input logic [7:0] status, input string name);

@@ -130,19 +130,7 @@ module tb_reset_meet;
   always @(domain_reset_toggle[2]) if (core_rst_n) usb_toggle_time = $time;
   always @(posedge resets.delay_active[2]) usb_delay_time = $time;
 
-  // Checks
-  int passed = 0;
-  int failed = 0;
-
-  task automatic check(input logic condition, input string name);
-    if (condition) begin
-      passed = passed + 1;
-      $display("  pass  %s", name);
-    end else begin
-      failed = failed + 1;
-      $display("  FAIL  %s", name);
-    end
-  endtask
+  `include "host_tally.svh"
 
   // Results of one stream of reads
   int  reads_sent;

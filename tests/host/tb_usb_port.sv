@@ -144,18 +144,7 @@ module tb_usb_port;
     rx_ready  <= command_left > 0 && parser_random[20:19] != 2'b00;
   end
 
-  int passed = 0;
-  int failed = 0;
-
-  task automatic check(input logic condition, input string name);
-    if (condition) begin
-      passed = passed + 1;
-      $display("  pass  %s", name);
-    end else begin
-      failed = failed + 1;
-      $display("  FAIL  %s", name);
-    end
-  endtask
+  `include "host_tally.svh"
 
   task automatic run_pattern(input int kind, input string name);
     usb_rst_n    = 1'b0;
