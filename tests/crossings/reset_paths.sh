@@ -22,24 +22,10 @@ for build in "good:" "reset_data:-DPLANT_RESET_DATA" "through:-DPLANT_THROUGH_FL
   fi
 done
 
-# Run the checker and compare its verdict and message with the expected ones
-expect() {
-  local label="$1" verdict="$2" pattern="$3"
-  shift 3
-  local output status
-  output=$(python3 scripts/check_reset_paths.py --top reset_paths_top "$@" 2>&1)
-  status=$?
-  if { [ "$verdict" = pass ] && [ $status -eq 0 ]; } || { [ "$verdict" = fail ] && [ $status -ne 0 ]; }; then
-    if [ -z "$pattern" ] || grep -q -- "$pattern" <<< "$output"; then
-      echo "reset_paths: ok   $label"
-      passed=$((passed + 1))
-      return
-    fi
-  fi
-  echo "reset_paths: FAIL $label (exit $status, expected $verdict${pattern:+ with '$pattern'})"
-  sed 's/^/    /' <<< "$output" | tail -8
-  failed=$((failed + 1))
-}
+# Compare each checker run with its expected verdict and message
+check_name=reset_paths
+check_command=(python3 scripts/check_reset_paths.py --top reset_paths_top)
+source tests/crossings/expect.sh
 
 list=(--list "$cases/reset_paths.rst")
 

@@ -35,24 +35,10 @@ for build in "good:" "planted:-DPLANT_UNLISTED" "clock_data:-DPLANT_CLOCK_DATA" 
   fi
 done
 
-# Run the checker and compare its verdict and message with the expected ones
-expect() {
-  local label="$1" verdict="$2" pattern="$3"
-  shift 3
-  local output status
-  output=$(python3 scripts/check_crossings.py "$@" 2>&1)
-  status=$?
-  if { [ "$verdict" = pass ] && [ $status -eq 0 ]; } || { [ "$verdict" = fail ] && [ $status -ne 0 ]; }; then
-    if [ -z "$pattern" ] || grep -q -- "$pattern" <<< "$output"; then
-      echo "crossings: ok   $label"
-      passed=$((passed + 1))
-      return
-    fi
-  fi
-  echo "crossings: FAIL $label (exit $status, expected $verdict${pattern:+ with '$pattern'})"
-  sed 's/^/    /' <<< "$output" | tail -8
-  failed=$((failed + 1))
-}
+# Compare each checker run with its expected verdict and message
+check_name=crossings
+check_command=(python3 scripts/check_crossings.py)
+source tests/crossings/expect.sh
 
 good=(--extract "$work/good.extract.json" --sdf "$work/good.sdf")
 planted=(--extract "$work/planted.extract.json" --sdf "$work/planted.sdf")
