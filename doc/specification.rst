@@ -1293,14 +1293,14 @@ direction sends logical idle, one 3-word idle record per ``RUN_LIMIT``.
      - 45,470
    * - Junk symbol time alternating with a DLLP with a CRC error on A
      - 1 or 2
-     - about 0.86 us, 0.82 to 0.95 us in top-level runs
-     - about 143, 136 to 158 in top-level runs
+     - 0.78 to 0.98 us
+     - 130 to 162
      - 1.00 us
      - 168
    * - A distinct DLLP alternating with one junk symbol time on A
      - 1 or 2
-     - about 0.86 us, as for a DLLP with a CRC error
-     - about 143, as for a DLLP with a CRC error
+     - 0.76 to 0.95 us
+     - 128 to 157
      - not run
      - not run
 
@@ -1346,28 +1346,36 @@ The derivations are as follows.
   beside the 341 that wait behind B's open idle run fill at 24.1 M/s in
   27.4 us.
 * Junk alternating with DLLPs with CRC errors, or with distinct DLLPs, closes
-  166.7 M records/s, 3.3 records per block, and each block writes one row.
-  Blocks arrive in 4 cycles of 5, so rows arrive at 0.8 per cycle, while the
-  row queue's 2 records a cycle free 0.6 rows. Once the drain runs, the held
-  rows ``R`` therefore rise by 0.2 a cycle. With the first block in cycle 0,
-  a row is counted from the cycle after its block and is first picked 2
-  cycles later, so the drain starts in cycle 3, when ``R`` already holds 4 (3
-  rows and the open run). Row room is lost when ``R`` reaches 14 (the row
-  being written, the open run and 12 rows in the queue), which it does 50
-  cycles later, at the end of cycle 52. Registered two cycles before the
-  block, that value refuses every block from cycle 54 on, so the 43 blocks of
-  cycles 0 to 53 (0.86 us) write about 143 records ahead of the first gap,
-  while staging is still empty. The merge setting does not change it. Two
-  things scatter the figure both ways. The stream's phase against the blocks
-  decides whether each block closes three or four records, so the rows that
-  fill the queue hold 3.3 records only on average. Where the cycles without a
-  block fall against the drain decides in which cycle ``R`` reaches 14, so
-  the last admitted block moves by a few blocks. Twenty top-level runs of the
-  junk stream with random lane skews, word phases and clocks within their
-  tolerances (``TOP_CASES=tests/cases/top/burst_phase.txt tests/top/run.sh``,
-  then ``tests/top/burst_phase.py``, ``runs/rates.md``) gave 136 to 158
-  records from the first DLLP record to the first gap record (0.82 to
-  0.95 us), 147.1 on average.
+  166.7 M records/s, 3.3 records per block on average, and each block writes
+  one row. With a CRC error the DLLP's last symbol time closes both the junk
+  run and the DLLP, so a block closes 2 or 4 records, 4, 4 and 2 in turn as the
+  stream moves by 2 symbol times against each block. A distinct DLLP is closed
+  by the junk symbol time after it and the junk by the next DLLP's last symbol
+  time, so a block closes 3, 3 and 4 records in turn. Blocks arrive in 4
+  cycles of 5, so rows arrive at 0.8 per cycle, while the row queue's 2
+  records a cycle free 0.6 rows. Once the drain runs, the held rows ``R``
+  therefore rise by one row every 5 cycles. Row room is lost when ``R``
+  reaches 14 (the row being written, the open record and 12 rows in the
+  queue), and from then on the registered value (see Admission) refuses the
+  block. ``R`` does not rise evenly, though. The rows' record counts, the
+  cycles without a block and the open record make it swing by a row or two
+  within every 15 cycles, so the cycle in which it first reaches 14 moves by several
+  cycles, and the first refused block by several blocks of about 3.3 records.
+  The bounds therefore come from following ``R`` cycle by cycle as the RTL
+  counts it, for every offset of the stream against the blocks and every
+  arrival pattern in which a block reaches the core up to one word clock
+  period after a fixed delay from its last symbol time, at the next core clock
+  edge and never in the cycle of the block before it (``python3
+  scripts/row_burst_bound.py``). With the training sequence of the top-level
+  cases ahead of the stream, junk with CRC-error DLLPs writes 130 to 162
+  records from the first DLLP record up to the first gap record, whose stamps
+  lie 195 to 243 symbol times apart, and distinct DLLPs with junk write 128 to
+  157 records over 192 to 236 symbol times. A correction step of the stamp
+  counter between the two stamps (see Timestamps) moves the time by one unit,
+  as it did in 10 of 200 top-level runs (``runs/rates.md``), so the first gap
+  comes 0.78 to 0.98 us and 0.76 to 0.95 us after the first DLLP record. A
+  block up to a whole core cycle late gives the same bounds. Staging is still
+  empty at the first gap, so the merge setting does not change them.
 
 Five of these streams are limits of the design. The merge takes at most one
 record per direction per cycle, because two from one direction did not fit the
@@ -1390,15 +1398,14 @@ The generator has no mix of that stream on both directions, so it was not run.
 The top-level case ``tlp_ack_one`` (``tests/top/run.sh tlp_ack_one`` at commit
 ``eaab075``) gives its first gap 85.03 us after the first TLP. The flow model
 counts the row queue in rows of one block each, as the RTL does. The generator
-has no mix of distinct DLLPs alternating with junk, so that case was not run,
-but its records have the same lengths and
-stamps as those of the junk case with DLLPs with CRC errors. The flow model is
+has no mix of distinct DLLPs alternating with junk, so that case was not run
+at top level. The flow model is
 not the RTL, and the top-level testbench must confirm these bursts. It takes 2
 records a cycle from the row queue whatever the rows hold and leaves out the
-pipeline latencies, and for junk with CRC-error DLLPs its first gap comes 25
-records later than derived. The compressor case ``dllp_distinct_junk`` (``bash
+pipeline latencies, and for junk with CRC-error DLLPs its first gap comes 6
+records beyond the derived range. The compressor case ``dllp_distinct_junk`` (``bash
 tests/compressor/run.sh --only dllp_distinct_junk``, RTL of commit
-``ead6e77``) gives the first gap after 143 records on the RTL, as derived.
+``ead6e77``) gives the first gap after 143 records on the RTL, within the derived range.
 
 Block RAMs
 ~~~~~~~~~~
