@@ -158,7 +158,7 @@ status 2 and read data 0, and a write there changes nothing.
    * - 4
      - SDRAM ready
      - two core cycles after the SDRAM side is out of reset and initialized
-     - at once when the SDRAM side enters reset
+     - two or three core cycles after the SDRAM side enters reset
    * - 5, 6
      - link A up, link B up
      - when the link sequencer lets blocks flow
