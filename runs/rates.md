@@ -140,3 +140,56 @@ rates: fc_init_1ms: figures: A 381 DLLP records over 258784 symbol times, 1.51 p
 
 The rate is unchanged from `bddd219`, and the first gap moved from 171.02 to
 171.12 us.
+
+## Row-limited burst bounds, commit `5b87336`
+
+The twenty-run scatter above was a sample, not a bound. The bound now comes
+from `scripts/row_burst_bound.py`, which follows the held-row count `R` cycle
+by cycle with the row queue's pick rules and the admission's registered room,
+over every stream offset against the blocks and every arrival pattern in
+which a block reaches the core up to one word clock period late:
+
+```
+row_burst_bound: junk alternating with a DLLP with a CRC error: 130 to 162 records, 195 to 243 symbol times between the stamps
+row_burst_bound: a distinct DLLP alternating with one junk symbol time: 128 to 157 records, 192 to 236 symbol times between the stamps
+```
+
+Reading the row counts found that the earlier derivation had the CRC-error
+stream's rows wrong. The DLLP's last symbol time closes both the junk run and
+the DLLP, so the rows hold 4, 4 and 2 records in turn, not 3 or 4. The
+distinct-DLLP stream does close 3, 3 and 4, and its record stays open across
+every block end, so it has a bound of its own.
+
+The model was compared with the RTL through a temporary `$display` of
+`held_rows`, `room_rows` and the row writes in `compressor.sv` (direction A),
+which is not committed. Over the 200 top-level runs below, it gave the RTL's
+held-row count in every cycle of the burst and the same record count in every
+run. On the compressor bench, `dllp_distinct_junk` and four copies with 1 to 4
+idle symbol times in front (not committed) gave 143, 142, 142, 141 and 140
+records, each equal to the model's.
+
+`tests/cases/top/burst_phase_200.txt` holds the twenty cases above and 180
+more drawn the same way, with training lengths of 44,000 to 44,100 symbol
+times. On this commit it took 3.6 minutes with 12 jobs:
+
+```sh
+TOP_CASES=tests/cases/top/burst_phase_200.txt JOBS=12 tests/top/run.sh
+python3 tests/top/burst_phase.py
+```
+
+```
+burst_phase: 200 runs, 134 to 158 records (mean 145.3), 0.80 to 0.95 us
+```
+
+| Figure | Derived bound | 200 top-level runs |
+|---|---|---|
+| Records from the first DLLP to the first gap | 130 to 162 | 134 to 158 |
+| Stamp span, symbol times | 195 to 243, one correction step either way | 201 to 237 |
+| First gap after the first DLLP | 0.78 to 0.98 us | 0.80 to 0.95 us |
+
+The stamp span equals 1.5 symbol times a record (plus 0.5 for an odd count) in
+190 runs. In 10 runs the stamp counter took one correction step between the
+two stamps (+1 unit in 7, -1 in 3). The `check` and `counters and error logs`
+steps passed in all 200 runs, so the trace equals the model with exact gap
+counts. The `blocks against the logical streams` step failed in 179 runs, the
+lane-skew finding that the README lists, which was not looked into here.
