@@ -75,8 +75,8 @@ distinct DLLPs writes 0.8 rows per cycle of 3.3 records, of which 0.6 rows are
 read, so 14 held rows are registered after about 60 cycles (1.0 us) and about
 160 records. The specification's derivation, which later followed the held
 rows cycle by cycle, bounds the records ahead of the first gap, and the
-compressor case ``dllp_distinct_junk`` measures 143, within that bound. Every row's
-watermark lies at or below the stamps of the records in later rows, so
+compressor case ``dllp_distinct_junk`` measures 143, within that bound.
+Every row's watermark lies at or below the stamps of the records in later rows, so
 publishing it with the row's last entry keeps the order of R5 and R19.
 
 Rows R37 to R40 are faults that runs of the image found after the third
@@ -544,8 +544,8 @@ design's pass. Each has a test that failed on the design before its fix.
        to the specification's rule and to the row formation still to be
        written.
      - compressor case ``dllp_distinct_junk`` (row room lost 143 records
-       ahead of the first gap, within the derived range) passes with the row queue's
-       overflow and empty-row assertions, which fail the case on any message
+       ahead of the first gap, within the derived range) passes with the
+       row queue's overflow and empty-row assertions, which fail the case on any message
      - closed
    * - R33
      - The prefix terms are defined at the deciding symbol time ``k``, but a

@@ -1359,8 +1359,9 @@ The derivations are as follows.
   queue), and from then on the registered value (see Admission) refuses the
   block. ``R`` does not rise evenly, though. The rows' record counts, the
   cycles without a block and the open record make it swing by a row or two
-  within every 15 cycles, so the cycle in which it first reaches 14 moves by several
-  cycles, and the first refused block by several blocks of about 3.3 records.
+  within every 15 cycles, so the cycle in which it first reaches 14 moves by
+  several cycles, and the first refused block by several blocks of about 3.3
+  records each.
   The bounds therefore come from following ``R`` cycle by cycle as the RTL
   counts it, for every offset of the stream against the blocks and every
   arrival pattern in which a block reaches the core up to one word clock
@@ -1373,7 +1374,8 @@ The derivations are as follows.
   157 records over 192 to 236 symbol times. A correction step of the stamp
   counter between the two stamps (see Timestamps) moves the time by one unit,
   as it did in 10 of 200 top-level runs (``runs/rates.md``), so the first gap
-  comes 0.78 to 0.98 us and 0.76 to 0.95 us after the first DLLP record. A
+  comes 0.78 to 0.98 us after the first DLLP record with CRC-error DLLPs and
+  0.76 to 0.95 us with distinct DLLPs. A
   block up to a whole core cycle late gives the same bounds. Staging is still
   empty at the first gap, so the merge setting does not change them.
 
@@ -1399,13 +1401,14 @@ The top-level case ``tlp_ack_one`` (``tests/top/run.sh tlp_ack_one`` at commit
 ``eaab075``) gives its first gap 85.03 us after the first TLP. The flow model
 counts the row queue in rows of one block each, as the RTL does. The generator
 has no mix of distinct DLLPs alternating with junk, so that case was not run
-at top level. The flow model is
-not the RTL, and the top-level testbench must confirm these bursts. It takes 2
+at top level. The flow model is not the RTL, and the top-level testbench must
+confirm these bursts. It takes 2
 records a cycle from the row queue whatever the rows hold and leaves out the
 pipeline latencies, and for junk with CRC-error DLLPs its first gap comes 6
-records beyond the derived range. The compressor case ``dllp_distinct_junk`` (``bash
-tests/compressor/run.sh --only dllp_distinct_junk``, RTL of commit
-``ead6e77``) gives the first gap after 143 records on the RTL, within the derived range.
+records beyond the derived range. The compressor case ``dllp_distinct_junk``
+(``bash tests/compressor/run.sh --only dllp_distinct_junk``, RTL of commit
+``ead6e77``) gives the first gap after 143 records on the RTL, within the
+derived range.
 
 Block RAMs
 ~~~~~~~~~~
