@@ -114,6 +114,9 @@ module register_bus (
   logic        request_active;
   logic [1:0]  request_age;
   logic [40:0] request_word;
+  logic        reply_load;
+
+  assign reply_load = core_side_up && !reply_level && request_active && reg_done;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -132,7 +135,7 @@ module register_bus (
       end else if (reply_level) begin
         if (!request_seen) reply_level <= 1'b0;
       end else if (request_active) begin
-        if (reg_done) begin
+        if (reply_load) begin
           reply_level    <= 1'b1;
           request_active <= 1'b0;
         end
@@ -156,7 +159,7 @@ module register_bus (
   end
 
   always_ff @(posedge core_clk) begin
-    if (core_side_up && !reply_level && request_active && reg_done) reply_held <= {reg_status, reg_read_data};
+    if (reply_load) reply_held <= {reg_status, reg_read_data};
   end
 
   assign reg_write      = request_word[40];
