@@ -29,6 +29,10 @@ class Stream:
         self.name = name
         self.crc_error = crc_error
 
+        # Period of 3 symbol times, junk at 0 and the DLLP at 1 and 2, or the DLLP at 0 and 1 and junk at 2
+        self.junk = 0 if crc_error else 2
+        self.dllp_last = 2 if crc_error else 1
+
     def closes(self, position):
         if position < 0:
             return 1 if position in (-21, -4) else 0
@@ -53,20 +57,17 @@ class Stream:
     def admits(self, position):
         if position < 0:
             return False
-        return position % 3 in ((0, 2) if self.crc_error else (1, 2))
+        return position % 3 in (self.junk, self.dllp_last)
 
-    def first_dllp(self):
-        # Stamp and admission position of the first DLLP record
-        return (1, 2) if self.crc_error else (0, 1)
+    def stamp(self, admitted):
+        # A DLLP is admitted at its last symbol time and stamped at its first
+        return admitted - 1 if admitted % 3 == self.dllp_last else admitted
 
     def figures(self, refused_start):
         # Records from the first DLLP to the first dropped one, and the symbol times between their stamps
-        stamp_first, admitted_first = self.first_dllp()
-        records = sum(1 for p in range(admitted_first, refused_start) if self.admits(p))
+        records = sum(1 for p in range(self.dllp_last, refused_start) if self.admits(p))
         dropped = next(p for p in range(refused_start, refused_start + SYMBOL_TIMES_PER_BLOCK) if self.admits(p))
-        dllp_end = 2 if self.crc_error else 1
-        stamp = dropped - 1 if dropped % 3 == dllp_end else dropped
-        return records, stamp - stamp_first
+        return records, self.stamp(dropped) - self.stamp(self.dllp_last)
 
 
 def step(stream, state, block_start):
@@ -137,18 +138,14 @@ def main():
     for stream in (Stream("junk alternating with a DLLP with a CRC error", True),
                    Stream("a distinct DLLP alternating with one junk symbol time", False)):
         print(f"row_burst_bound: searching {stream.name}")
-        outcomes = set()
-        for offset in range(-SYMBOL_TIMES_PER_BLOCK + 1, 1):
-            for hundredth in range(int(CYCLES_PER_BLOCK * 100)):
-                found = search(stream, hundredth / 100, offset)
-                if found is None:
-                    print(f"row_burst_bound: FAIL {stream.name}: no refused block within {BLOCKS_AFTER} blocks")
-                    failed += 1
-                    break
-                outcomes |= found
-        if not outcomes:
+        searches = [search(stream, hundredth / 100, offset)
+                    for offset in range(-SYMBOL_TIMES_PER_BLOCK + 1, 1)
+                    for hundredth in range(int(CYCLES_PER_BLOCK * 100))]
+        if None in searches:
+            print(f"row_burst_bound: FAIL {stream.name}: no refused block within {BLOCKS_AFTER} blocks")
             failed += 1
             continue
+        outcomes = set().union(*searches)
         records = [count for count, _ in outcomes]
         symbol_times = [span for _, span in outcomes]
         print(f"row_burst_bound: {stream.name}: {min(records)} to {max(records)} records, "
